@@ -8,4 +8,8 @@ top_cts_stock_tree,dbe_top,11_cts stock tree,-496.4,,10.0,,,,,dbe_top_route.rst
 top_cts_free_delay,dbe_top,12_groute free registers delayed,-221.2,-2294.4,2.1,0,,,,dbe_top_route.rst
 top_route_first,dbe_top,12_groute balanced (detailed route killed),-238.1,-2064.4,9.2,0,,,,dbe_top_route.rst
 top_route,dbe_top,13_droute second pass (running),-211.9,-1979.3,3.3,0,5764,,,dbe_top_route.rst
-tile_signoff,dbe_tile,final (SIGNOFF PASS),92.3,0.0,8.3,0,0,1976.7,15692,dbe_tile_signoff.rst
+tile_route_a,dbe_tile,final (scan port nets without parasitics),95.0,0.0,-35.5,0,,1978.3,15712,dbe_tile_route.rst
+tile_route_b,dbe_tile,final (drc V1.S.3),95.0,0.0,7.0,0,67,1978.3,15712,dbe_tile_route.rst
+tile_route_c,dbe_tile,final (SIGNOFF PASS),92.3,0.0,8.3,0,0,1976.7,15692,dbe_tile_route.rst
+tile_route_d,dbe_tile,final (hold below flat margin),63.0,0.0,5.6,0,,1979.0,15725,dbe_tile_route.rst
+tile_signoff,dbe_tile,final (SIGNOFF PASS),71.1,0.0,11.9,0,0,2026.5,16377,dbe_tile_signoff.rst

@@ -33,8 +33,10 @@ detailed_placement
 # Repair with the built tree
 # ----------------------------------------------------------------------------
 # The SDC is read again so that the port budgets count from the tree's mean
-# clock arrival. Hold is repaired with 10 ps to spare, because hold inside
-# the tile reads 4 to 6 ps worse in flat timing of the top than here.
+# clock arrival. Hold is repaired with 15 ps to spare, because hold inside
+# the tile reads 4 to 6 ps worse in flat timing of the top than here, and
+# extraction of the routed tile takes up to 5 ps more from the scan links
+# than the estimates before routing.
 
 set ::clock_tree_built 1
 read_sdc constraints/dbe_tile_func.sdc
@@ -43,7 +45,7 @@ estimate_parasitics -placement
 report_corners $dir/reports/8_cts_before_repair.rpt
 
 repair_design
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+repair_timing -setup -hold -hold_margin 15 -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -43,6 +43,11 @@ foreach port [get_ports -filter "direction == input"] {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Routability-driven placement estimates congestion on the tile's own layers,
+# M2 to M5, with the adjustment that global routing uses.
+
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
 
 global_placement -timing_driven -routability_driven -density 0.70
 

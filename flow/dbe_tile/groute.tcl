@@ -28,6 +28,7 @@ global_route -congestion_iterations 30 -verbose \
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
+# Hold keeps the margin of the clock tree stage.
 
 estimate_parasitics -global_routing
 report_corners $dir/reports/9_groute_before_repair.rpt
@@ -38,7 +39,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $dir/reports/9_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+repair_timing -setup -hold -hold_margin 15 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/reports/9_congestion_timing.rpt

@@ -38,8 +38,8 @@ The table gives each target of the specification against the measured result.
 | Starting utilization | 54% top, 58% tile | top 47.9%, tile 57.8% | floorplan check | top open |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
 | Top's own cells | about 14,000 (planned) | 8,213 | `top_place` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.098%; top not measured yet | `tile_signoff` | tile met, top open |
-| Setup and hold at SS and FF in every mode, extracted | no negative slack | tile setup +92.3 ps, hold +8.3 ps; top not routed yet | `tile_signoff` | tile met, top open |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.105%; top not measured yet | `tile_signoff` | tile met, top open |
+| Setup and hold at SS and FF in every mode, extracted | no negative slack | tile setup +71.1 ps, hold +11.9 ps; top not routed yet | `tile_signoff` | tile met, top open |
 | Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `tile_signoff` | met |
 
 Timing figures of the top rest on the SRAM's typical-only Liberty view (with a
