@@ -46,7 +46,7 @@ tile-place:     $(TILE)/7_dplace.odb
 tile-cts:       $(TILE)/8_cts.odb
 tile-route:     $(TILE)/10_droute.odb
 tile-final:     $(TILE)/final.gds
-tile-views:     $(TILE)/views/dbe_tile.lef $(TILE)/views/dbe_tile_ss.lib $(TILE)/views/dbe_tile_ff.lib
+tile-views:     $(TILE)/views/dbe_tile.lef $(TILE)/views/dbe_tile_ss.lib $(TILE)/views/dbe_tile_tt.lib $(TILE)/views/dbe_tile_ff.lib
 tile-image:     runs/dbe_tile_place.png runs/dbe_tile_final.png
 
 # Stage stamps
@@ -131,6 +131,9 @@ $(TILE)/views/dbe_tile.lef $(TILE)/views/dbe_tile_ss.lib &: $(TILE)/final.odb $(
 	$(call openroad,flow/dbe_tile/views.tcl,$(TILE)/logs/13_views_ss.log,$(TILE_ENV) CORNER=SS)
 $(TILE)/views/dbe_tile_ff.lib: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/stamps/views.sha
 	$(call openroad,flow/dbe_tile/views.tcl,$(TILE)/logs/13_views_ff.log,$(TILE_ENV) CORNER=FF)
+# The typical view serves only the sign-off's power and typical-corner runs.
+$(TILE)/views/dbe_tile_tt.lib: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/stamps/views.sha
+	$(call openroad,flow/dbe_tile/views.tcl,$(TILE)/logs/13_views_tt.log,$(TILE_ENV) CORNER=TT)
 
 # Layout pictures, reduced to 64 colours to stay small
 runs/dbe_tile_place.png: $(TILE)/7_dplace.odb flow/common/image.tcl
@@ -170,3 +173,6 @@ include flow/check.mk
 
 # Reset and scan shift simulations
 include flow/checks/sim.mk
+
+# Every level to GDS with its sign-off and the own checks
+include flow/signoff.mk

@@ -156,3 +156,20 @@ which held for the plan as written.
      - The aborted swath's lines and in-flight beats are cancelled, and
        blank beats finish the line (spec 5.4).
      - ``framing``, model tests
+   * - DR-19
+     - After the top's clock tree, ``m_dose_tready`` into the enables of the
+       output and skid clock gates missed setup by 212 ps at SS, because a
+       gate is clocked about 170 ps ahead of the mean arrival from which the
+       port's 444 ps budget counts.
+     - high
+     - The gates' enables take only registered terms, and a stalled beat is
+       held by the output register's data multiplexer (spec 5.5).
+     - ``stalls``, ``late_ready``, assertions in ``dbe_output``
+   * - DR-20
+     - ``s_pix_tready`` missed its 356 ps output budget by 120 ps at global
+       route: four gates of ``consume`` lie between the registers at the
+       spine center and a wire of half the die to the west pin.
+     - medium
+     - The ready is two gates from two registered copies of its terms and
+       ``room_q`` (spec 5.5).
+     - ``ready_terms`` assertion in ``dbe_stream_in``, every bench run

@@ -311,6 +311,16 @@ the one-beat skid are updated from the raw ``m_dose_tready``. Because
 formatter has not taken, and the skid holds it. ``m_dose_tdata`` and the
 markers are held while ``m_dose_tvalid`` is high and ``m_dose_tready`` is low.
 
+``m_dose_tready`` reaches no clock gate, since a gate is clocked ahead of the
+mean arrival from which the port's budget counts. The output register's gate
+opens whenever a beat is due, and a stalled beat is held by the register's
+data multiplexer. The skid's gate opens on every beat that the pipeline
+delivers, and the skid is read only while it holds a beat. The ready is formed
+from two registered terms (``!in_valid | drop`` and ``expose_q & take_q``,
+each loaded from the next state of the registers that it copies) and
+``room_q``, so that it is two gates from its registers, because they stand at
+the spine center, half the die from the west pins.
+
 ``expose_en`` low stops every advance and every discard one cycle later. The
 input register can still take one beat while it is empty, and beats already in
 the output stage are still delivered.

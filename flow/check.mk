@@ -1,9 +1,10 @@
 # ============================================================================
 # check.mk : make check, the test command of every landing
 # ============================================================================
-# Each step writes its output to $(CHECK)/logs/STEP.log and its verdict and
-# time to $(CHECK)/steps/STEP. A failing step stops only the steps that need
-# it, and make check fails at the end with the count of both.
+# Each step writes its output to STEPS/logs/STEP.log and its verdict and
+# time to STEPS/steps/STEP, where STEPS is $(CHECK) for make check. A failing
+# step stops only the steps that need it, and make check fails at the end
+# with the count of both.
 
 CHECK       := $(BUILD)/check
 CHECK_TOP   := $(CHECK)/dbe_top.build
@@ -18,19 +19,32 @@ CHECK_STEPS := model reset-x signoff-tile signoff-top tile-place tile-early tile
                top-synth top-floorplan top-early floorplan open-items
 
 # Step: name, steps that must have passed, command
+STEPS = $(CHECK)
 define check_step
-	@mkdir -p $(CHECK)/logs $(CHECK)/steps
-	@rm -f $(CHECK)/steps/$(1)
-	@echo "check: $(1) started"
-	@log=$(CHECK)/logs/$(1).log; start=$$(date +%s); verdict=PASS; : > $$log; \
+	@mkdir -p $(STEPS)/logs $(STEPS)/steps
+	@rm -f $(STEPS)/steps/$(1)
+	@echo "$(notdir $(STEPS)): $(1) started"
+	@log=$(STEPS)/logs/$(1).log; start=$$(date +%s); verdict=PASS; : > $$log; \
 	  for need in $(2); do \
-	    if ! grep -qs '^PASS' $(CHECK)/steps/$$need; then verdict=FAIL; echo "not run: step $$need did not pass" >> $$log; fi; \
+	    if ! grep -qs '^PASS' $(STEPS)/steps/$$need; then verdict=FAIL; echo "not run: step $$need did not pass" >> $$log; fi; \
 	  done; \
 	  if [ $$verdict = PASS ] && ! ( $(3) ) < /dev/null > $$log 2>&1; then verdict=FAIL; fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "$$verdict $$seconds" > $(CHECK)/steps/$(1); \
-	  echo "check: $(1) $$verdict in $$seconds s: $$(tail -n 1 $$log | cut -c 1-120)"; \
+	  echo "$$verdict $$seconds" > $(STEPS)/steps/$(1); \
+	  echo "$(notdir $(STEPS)): $(1) $$verdict in $$seconds s: $$(tail -n 1 $$log | cut -c 1-120)"; \
 	  if [ $$verdict = FAIL ]; then tail -n 30 $$log | sed 's/^/    /'; fi
+endef
+
+# Verdicts of a list of steps, and the count of both: folder, steps, label
+define step_summary
+	@passed=0; failed=0; echo; \
+	  for step in $(2); do \
+	    read verdict seconds < $(1)/steps/$$step || { verdict=FAIL; seconds=-; }; \
+	    printf '%-14s  %-4s  %6s s\n' $$step $$verdict $$seconds; \
+	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "$(3): $$passed passed, $$failed failed" | tee $(1)/summary; \
+	  [ $$failed -eq 0 ]
 endef
 
 # ============================================================================
@@ -95,11 +109,4 @@ check-step-open-items:
 check:
 	@rm -rf $(CHECK)/steps $(CHECK)/summary
 	@$(MAKE) --no-print-directory -j $(CHECK_JOBS) $(addprefix check-step-,$(CHECK_STEPS))
-	@passed=0; failed=0; echo; \
-	  for step in $(CHECK_STEPS); do \
-	    read verdict seconds < $(CHECK)/steps/$$step || { verdict=FAIL; seconds=-; }; \
-	    printf '%-14s  %-4s  %6s s\n' $$step $$verdict $$seconds; \
-	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	  done; \
-	  echo "check: $$passed passed, $$failed failed" | tee $(CHECK)/summary; \
-	  [ $$failed -eq 0 ]
+	$(call step_summary,$(CHECK),$(CHECK_STEPS),check)

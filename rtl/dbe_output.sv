@@ -54,6 +54,7 @@ module dbe_output
   logic                      remaining;
   logic                      out_load;
   logic                      skid_load;
+  logic [BEAT-1:0]           out_data;
   logic                      out_valid_next;
   logic                      skid_valid_next;
 
@@ -89,13 +90,21 @@ module dbe_output
   // ==========================================================================
   // Both follow the raw m_dose_tready. room_q lags the port by one cycle, so
   // at most one advance delivers a beat that the formatter has not taken.
+  //
+  // m_dose_tready reaches no clock gate. Its budget counts from the mean
+  // clock arrival, and a clock gate is clocked earlier than the registers
+  // behind it, so the gates' enables take only registered terms: the output
+  // register is enabled whenever a beat is due (skid_valid | load) and holds
+  // a stalled beat through its data mux, and the skid takes every loaded
+  // beat, which is read only while skid_valid says that it holds one.
 
   assign new_beat  = {marks_q[STAGES-1], doses};
   assign load      = advance & presented_q[STAGES-1];
   assign remaining = out_valid & !m_dose_tready;
-  assign out_load  = !remaining & (skid_valid | load);
-  assign skid_load = load & (remaining | skid_valid);
+  assign out_load  = skid_valid | load;
+  assign skid_load = load;
   assign out_next  = skid_valid ? skid_beat : new_beat;
+  assign out_data  = remaining ? out_beat : out_next;
 
   assign out_valid_next  = remaining | skid_valid | load;
   assign skid_valid_next = (remaining & (skid_valid | load)) | (skid_valid & load);
@@ -118,7 +127,7 @@ module dbe_output
     .clk         (clk),
     .enable      (out_load),
     .test_enable (scan_en),
-    .data_in     (out_next[SPLIT-1:0]),
+    .data_in     (out_data[SPLIT-1:0]),
     .data_out    (out_beat[SPLIT-1:0])
   );
 
@@ -128,7 +137,7 @@ module dbe_output
     .clk         (clk),
     .enable      (out_load),
     .test_enable (scan_en),
-    .data_in     (out_next[BEAT-1:SPLIT]),
+    .data_in     (out_data[BEAT-1:SPLIT]),
     .data_out    (out_beat[BEAT-1:SPLIT])
   );
 

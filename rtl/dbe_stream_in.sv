@@ -46,6 +46,13 @@ module dbe_stream_in
   logic fault_q;
   logic drop_q;
 
+  // Registered terms of the ready
+  // ready_free_q = !in_valid | drop and ready_take_q = expose_q & take_q, each
+  // loaded from the same next state as the registers that it copies, so the
+  // port is two gates from its registers (see the ready below).
+  logic ready_free_q;
+  logic ready_take_q;
+
   // Input register
   logic              in_valid;
   logic [SEG_PX-1:0] in_pixels;
@@ -94,7 +101,10 @@ module dbe_stream_in
 
   // The distribution register of the reset synchronizer gates the ready, so
   // no beat is accepted from the edge at which the core enters reset.
-  assign s_pix_tready = !core_reset & (!in_valid | consume);
+  // !in_valid | consume is taken from ready_free_q, ready_take_q and room_q:
+  // the registers of the advance sit by the SRAM block, half the die from
+  // the port, whose budget leaves no room for the four gates of consume.
+  assign s_pix_tready = !core_reset & (ready_free_q | (room_q & ready_take_q));
   assign transfer     = s_pix_tvalid & s_pix_tready;
 
   // ==========================================================================
@@ -147,6 +157,14 @@ module dbe_stream_in
   always_ff @(posedge clk)
     expose_q <= expose_en;
 
+  // Without a reset: after the second reset edge in_valid, take_q and drop_q
+  // are 0, so these hold 1 and 0 as the copied registers do, and the core
+  // reset holds the ready low until then.
+  always_ff @(posedge clk) begin
+    ready_free_q <= !valid_next | (expose_en & drop_next);
+    ready_take_q <= expose_en & take_next;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       in_valid  <= 1'b0;
@@ -181,5 +199,24 @@ module dbe_stream_in
   assign segment_zero  = segment_q == '0;
   assign segment_end   = segment_q == LAST_SEGMENT;
   assign framing_error = framing_error_q;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The ready's registered terms match its four-gate form from the second
+  // reset edge on. reset_edges_q serves only this check, so synthesis
+  // removes it with the assertion.
+  logic [1:0] reset_edges_q = '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      reset_edges_q <= {reset_edges_q[0], 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && reset_edges_q[1])
+      ready_terms : assert (s_pix_tready == (!in_valid | consume));
+  end
 
 endmodule

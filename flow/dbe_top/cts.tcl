@@ -49,6 +49,39 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# A buffer at each tile's clock pin
+# ----------------------------------------------------------------------------
+# The builder hangs two or three tiles on one leaf net: in the first routed
+# run such a net spanned about 200 um from the spine to the north row, and
+# the far tiles' clk pins reached 389 and 355 ps of slew against 320. Each
+# tile pin therefore gets its own buffer, 2 um out from the pin into the
+# spine, so that the long wire is driven to a single buffer input and the
+# pin sees a short one.
+
+set k 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dbe_tile"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set box   [$iterm getBBox]
+  set tile  [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[$box yMax] >= [$tile yMax]} {
+    set y [expr {$y + 2.0}]
+  } else {
+    set y [expr {$y - 2.0}]
+  }
+  set pin [get_pins [$inst getName]/clk]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets -of_objects $pin] \
+    -load_pins $pin -location [list $x $y] \
+    -buffer_name clk_tile_$k -net_name clk_tile_$k
+  incr k
+}
+puts "$k tile clock pins buffered"
+
+# ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM takes the leaf of the free registers whose buffer stands nearest
