@@ -174,5 +174,8 @@ include flow/check.mk
 # Reset and scan shift simulations
 include flow/checks/sim.mk
 
+# Flat timing across the hierarchy
+include flow/checks/flat.mk
+
 # Every level to GDS with its sign-off and the own checks
 include flow/signoff.mk

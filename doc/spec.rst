@@ -492,6 +492,58 @@ it. The present floorplan keeps a spine of 118 um, so that buffers can stand
 between the block and the tiles that face it, and its utilization is
 therefore 47.9%. This is an open item of the floorplan.
 
+8.3 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen with the outline below, which then stands as a goal on die
+area in the sign-off configuration of each level. It is derived from the
+measured cell areas of the frozen RTL (run ``top_place`` of the final tile).
+
+The tile's core is as wide as its pin edge (164 pins at 0.288 um and the
+margins), and as tall as 58% utilization of the synthesized cells and their
+scan growth requires, in whole rows.
+
+.. table:: Tile outline derivation
+
+   ==============================  ======================
+   Figure                          Value
+   ==============================  ======================
+   Synthesized cell area           1,804.2 um2
+   Scan growth                     120.1 um2
+   Core area at 58%                3,317.8 um2
+   Core width (pin edge)           48.708 um
+   Core height, 253 rows           68.310 um
+   Die                             50.868 x 70.470 um
+   Die area (goal, at most)        3,584.7 um2
+   ==============================  ======================
+
+The top's core area at 54% follows from its own cells with their scan
+growth and the 16 tiles and four SRAMs. With a 2.16 um margin on every side,
+a die of width 2h and height h has (2h - 4.32)(h - 4.32) um2 of core.
+
+.. table:: Top outline derivation
+
+   ==============================  ======================
+   Figure                          Value
+   ==============================  ======================
+   Own cells                       8,604
+   Own cell area                   1,139.8 um2
+   Scan growth                     162.3 um2
+   Tiles and SRAMs                 63,579.1 um2
+   Core area at 54%                120,150.3 um2
+   Die height from 54%             248.3 um
+   Die height for the spine        263.4 um
+   Die                             527.040 x 263.520 um
+   Die area (goal, at most)        138,885.6 um2
+   Utilization at floorplan        47.9%
+   ==============================  ======================
+
+The height of 248.3 um from 54% leaves a spine of 103 um, which would hold the
+94.1 um SRAM block with bands of about 4.4 um above and below it. The outline
+keeps the spine of about 120 um that the design review asks for (DR-12), two
+rows of tiles and two core margins, 263.4 um in all, so the top starts at
+47.9% rather than 54%. This shortfall is an open item of the floorplan.
+
 9. Clocks, power and test
 =========================
 

@@ -13,7 +13,7 @@ CHECK_VIEWS  = TOP=$(CHECK_TOP) TOP_TILE_VIEWS=$(TILE_VIEWS_PLACED)
 SIGNOFF_RTL := --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 
 # Key prefixes of the project's own checks in signoff/pending, as alternatives
-OWN_CHECKS  := floorplan
+OWN_CHECKS  := floorplan|flat
 
 CHECK_STEPS := model reset-x signoff-tile signoff-top tile-place tile-early tile-views \
                top-synth top-floorplan top-early floorplan open-items

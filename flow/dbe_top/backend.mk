@@ -6,7 +6,7 @@
 # The clock tree and the stages after it load SS and FF together, with the
 # tile's views of both corners.
 
-TOP_BACKEND := flow/common/corners.tcl flow/dbe_top/corner_views.tcl flow/dbe_top/advance.tcl
+TOP_BACKEND := flow/common/corners.tcl flow/dbe_top/corner_views.tcl flow/dbe_top/advance.tcl flow/dbe_top/balance.tcl
 TOP_TILE_GDS ?= $(BUILD)/dbe_tile/final.gds
 
 .PHONY: top-stitch top-cts top-route top-final top-gds top-signoff

@@ -6,6 +6,7 @@ source flow/common/corners.tcl
 source flow/common/cell_report.tcl
 source flow/common/stitch.tcl
 source flow/dbe_top/advance.tcl
+source flow/dbe_top/balance.tcl
 
 set dir $::env(TOP_DIR)
 read_db $dir/10_stitch.odb
@@ -127,93 +128,11 @@ foreach sram $srams {
 # ----------------------------------------------------------------------------
 # Branch balancing
 # ----------------------------------------------------------------------------
-# The tree is balanced at the tile pins, the clock gates and the free
-# registers, but a tile's registers are clocked 137 to 184 ps after its pin
-# and the registers behind a clock gate 100 to 250 ps after it at SS. Each
-# branch (a tile, a clock gate with its registers, the free registers of
-# one leaf, or an SRAM) is therefore brought to the latest branch's mean
-# arrival by buffers ahead of it, one stage a round, until the next stage
-# would overshoot. The port budgets count from the mean arrival, so the
-# port registers then meet them as planned.
 
 set ::clock_tree_built 1
 read_top_constraints
 estimate_parasitics -placement
-report_checks -path_delay max -scenes SS > /dev/null
-set tile_insertion [view_insertion $::env(TILE_VIEWS)/dbe_tile_ss.lib max]
-
-# Branches: name, pins whose mean arrival counts, pins that are delayed
-set branches {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == dbe_tile" *] -filter "name == clk"] {
-  lappend branches [list [get_full_name $pin] [list $pin] [list $pin] $tile_insertion]
-}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set gated_registers($gate) {}
-}
-set free {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set gate [clock_gate_of $net]
-  if {$gate ne ""} {
-    lappend gated_registers([get_cells $gate]) $pin
-  } elseif {[clock_source_net [$net getName]] eq "clk"} {
-    dict lappend free [$net getName] $pin
-  }
-}
-foreach gate [array names gated_registers] {
-  lappend branches [list [get_full_name $gate] $gated_registers($gate) \
-    [get_pins -of_objects $gate -filter "name == CLK"] 0.0]
-}
-foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {
-  set pin [get_pins -of_objects $sram -filter "name == clk"]
-  lappend branches [list [get_full_name $pin] [list $pin] [list $pin] 0.0]
-}
-dict for {net pins} $free {
-  lappend branches [list $net $pins $pins 0.0]
-}
-
-proc mean_arrival {pins offset} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise] + $offset}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set target 0.0
-foreach branch $branches {
-  lassign $branch name counted delayed offset
-  set target [expr {max($target, [mean_arrival $counted $offset])}]
-}
-puts [format "%d branches, latest mean arrival %.1f ps at SS" [llength $branches] $target]
-
-set step 22.0
-set added 0
-for {set round 0} {$round < 16} {incr round} {
-  set k 0
-  foreach branch $branches {
-    lassign $branch name counted delayed offset
-    if {[mean_arrival $counted $offset] + $step / 2.0 >= $target} {
-      continue
-    }
-    set nets {}
-    foreach pin $delayed {
-      dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    dict for {net pins} $nets {
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $net] -load_pins $pins \
-        -buffer_name clk_balance_${round}_$k -net_name clk_balance_${round}_$k
-      incr k
-    }
-  }
-  if {$k == 0} {
-    break
-  }
-  incr added $k
-  estimate_parasitics -placement
-  report_checks -path_delay max -scenes SS > /dev/null
-}
-puts "branches balanced with $added buffers in $round rounds"
+balance_branches cts {estimate_parasitics -placement}
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -231,7 +150,7 @@ report_clocks $dir/reports/11_cts_clock_before_repair.rpt
 report_hierarchy_skew $dir/reports/11_cts_skew_before_repair.rpt
 
 repair_design
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 60
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10

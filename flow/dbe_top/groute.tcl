@@ -4,6 +4,7 @@
 
 source flow/common/corners.tcl
 source flow/dbe_top/advance.tcl
+source flow/dbe_top/balance.tcl
 
 set dir $::env(TOP_DIR)
 read_db $dir/11_cts.odb
@@ -25,6 +26,30 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $dir/reports/12_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Branches on routed wires
+# ----------------------------------------------------------------------------
+# The branches were balanced on placement estimates. On routed wires the
+# first route of this top spread their arrivals from 103 to 155 ps at SS and
+# clocked the output register 86 ps ahead of the mean, so they are balanced
+# again here, with each round's new buffers routed before it is timed.
+
+estimate_parasitics -global_routing
+report_hierarchy_skew $dir/reports/12_groute_skew_before_balance.rpt
+
+# insert_buffer legalizes each new buffer, and without a legalizer set up in
+# the session it stops on a division by zero (signal 8 in pointOffMacro). The
+# placement is legal, so this moves nothing.
+detailed_placement
+global_route -start_incremental
+balance_branches groute {
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+detailed_placement -max_displacement {150 150}
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
