@@ -167,9 +167,11 @@ which held for the plan as written.
      - ``stalls``, ``late_ready``, assertions in ``dbe_output``
    * - DR-20
      - ``s_pix_tready`` missed its 356 ps output budget by 120 ps at global
-       route: four gates of ``consume`` lie between the registers at the
-       spine center and a wire of half the die to the west pin.
-     - medium
-     - The ready is two gates from two registered copies of its terms and
-       ``room_q`` (spec 5.5).
-     - ``ready_terms`` assertion in ``dbe_stream_in``, every bench run
+       route, and ``s_pix_tlast`` into ``take_q`` its input budget by 296 ps:
+       the framing logic and the advance sources stand at the spine center,
+       half the die from the west pins.
+     - high
+     - A pin register with a one-beat skid and a registered ready at the
+       west pins, one cycle more of latency (spec 5.5, 5.6). The input
+       register's enable is two gates from registered copies of its terms.
+     - ``latency``, ``stalls``, ``ready_terms`` assertion, every bench run

@@ -228,8 +228,8 @@ pipeline carries data only: valid flags and markers travel in the top.
    ``scan_out``            out    T         chain outputs
    ======================  =====  ========  ====================================================
 
-The tile registers ``win_`` at the advance of edge 4 and ``dose_codes`` at the
-advance of edge 9, five advances later.
+The tile registers ``win_`` at the advance of edge 5 and ``dose_codes`` at the
+advance of edge 10, five advances later.
 
 6. Test
 =======

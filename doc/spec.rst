@@ -280,7 +280,7 @@ A misframed beat that carries ``tuser[0]``, and neither ``tlast`` nor
 ``tuser[1]``, starts the next swath under the rule of section 5.2. Any other
 misframed beat is discarded and starts nothing. The beats of the aborted swath
 that are dropped are those of its last nine advances, which occupy the
-registers of edges 1 to 9. The output beat on ``m_dose`` when the error is
+registers of edges 2 to 10. The output beat on ``m_dose`` when the error is
 seen, and the one in the skid, are delivered as usual. A swath aborted after T
 well-framed beats therefore delivers max(0, T - 9 - 8 x 128) output beats, and
 its dose stream ends without ``tuser[1]``, possibly inside a line. Beats of an
@@ -298,7 +298,8 @@ the spine center:
    room_q       <= m_dose_tready | (output register and skid empty after this edge)
    step_q       <= the engine will take the held beat or issue a blank beat
    advance       = room_q & expose_q & step_q
-   s_pix_tready  = !in_reset & (!in_valid | take | drop)
+   accept        = !in_reset & (!in_valid | take | drop)
+   s_pix_tready  = !in_reset & (pin skid empty)
 
 ``expose_q`` is ``expose_en`` registered. ``step_q`` is decided one cycle
 ahead from the state after each edge, so that no logic beyond one gate lies
@@ -315,14 +316,20 @@ markers are held while ``m_dose_tvalid`` is high and ``m_dose_tready`` is low.
 mean arrival from which the port's budget counts. The output register's gate
 opens whenever a beat is due, and a stalled beat is held by the register's
 data multiplexer. The skid's gate opens on every beat that the pipeline
-delivers, and the skid is read only while it holds a beat. The ready is formed
-from two registered terms (``!in_valid | drop`` and ``expose_q & take_q``,
-each loaded from the next state of the registers that it copies) and
-``room_q``, so that it is two gates from its registers, because they stand at
-the spine center, half the die from the west pins.
+delivers, and the skid is read only while it holds a beat.
+
+Every ``s_pix_`` input is registered at the west pins in a pin register with a
+one-beat skid, and ``s_pix_tready`` is registered there too: it is high while
+the skid is empty. The pin register hands its beat to the input register
+whenever ``accept`` is high. No port path therefore crosses the die to the
+framing logic and the advance sources at the spine center. ``accept`` is
+formed from two registered terms (``!in_valid | drop`` and
+``expose_q & take_q``, each loaded from the next state of the registers that
+it copies) and ``room_q``, so that it is two gates from its registers.
 
 ``expose_en`` low stops every advance and every discard one cycle later. The
-input register can still take one beat while it is empty, and beats already in
+pin register, its skid and the input register can still take three beats
+while they are empty, and beats already in
 the output stage are still delivered.
 
 5.6 Latency
@@ -336,19 +343,20 @@ the pipeline without stalls is as follows.
    ======  ==================================================  ===========
    Edge    Register                                            Place
    ======  ==================================================  ===========
-   0       input register                                      spine
-   1       SRAM write back and read, segment register          spine
-   2       previous segment and left halo registers            spine
-   3       window register with row and outside masks          spine
-   4       tile input register                                 tile
-   5-8     run scan, width and gap, lookup, gray synthesis     tile
-   9       tile dose register                                  tile
-   10      output register (and skid)                          spine east
-   11      transfer to the formatter with ready high           port
+   0       pin register (and skid)                             west pins
+   1       input register                                      spine
+   2       SRAM write back and read, segment register          spine
+   3       previous segment and left halo registers            spine
+   4       window register with row and outside masks          spine
+   5       tile input register                                 tile
+   6-9     run scan, width and gap, lookup, gray synthesis     tile
+   10      tile dose register                                  tile
+   11      output register (and skid)                          spine east
+   12      transfer to the formatter with ready high           port
    ======  ==================================================  ===========
 
 The dose of a pixel of line L-8 is produced by the beat of line L at the same
-segment. Without stalls, it is transferred 8 x 128 + 11 = 1,035 cycles after
+segment. Without stalls, it is transferred 8 x 128 + 12 = 1,036 cycles after
 that pixel's own beat was transferred, against the limit of 8 lines plus 17
 cycles. Every stall cycle adds one cycle, and so does every cycle for which a
 swath start is held in the input register (section 5.2). Every tile has the
@@ -393,7 +401,8 @@ The logic behind each then resets synchronously.
    ===============  ==========  ===========  ==========================================
    Reset            Latency     Minimum      Clears
    ===============  ==========  ===========  ==========================================
-   ``rst_n``        3 ``clk``   8 ``clk``    input register, counters, line tags,
+   ``rst_n``        3 ``clk``   8 ``clk``    pin register and skid, input register,
+                                             counters, line tags,
                                              pipeline valid flags, output register and
                                              skid, swath state, framing error, core
                                              side of the ring handshake

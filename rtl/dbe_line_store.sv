@@ -94,7 +94,7 @@ module dbe_line_store
   );
 
   // ==========================================================================
-  // Segment register, edge 1
+  // Segment register, edge 2
   // ==========================================================================
   // Row j holds line L-15+j, which is age 14-j of the word read.
 

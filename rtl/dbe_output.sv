@@ -29,7 +29,7 @@ module dbe_output
   output logic [1:0]                   m_dose_tuser
 );
 
-  // Edges 1 to 9, matching the tile's five advances from win_ to dose_codes
+  // Edges 2 to 10, matching the tile's five advances from win_ to dose_codes
   localparam int STAGES = 9;
   localparam int BEAT   = SEG_PX * DOSE_BITS + 3;
   localparam int SPLIT  = BEAT / 2;
@@ -59,7 +59,7 @@ module dbe_output
   logic                      skid_valid_next;
 
   // ==========================================================================
-  // Beat flags, edges 1 to 9
+  // Beat flags, edges 2 to 10
   // ==========================================================================
 
   always_ff @(posedge clk) begin
@@ -86,7 +86,7 @@ module dbe_output
   );
 
   // ==========================================================================
-  // Output register and one-beat skid, edge 10
+  // Output register and one-beat skid, edge 11
   // ==========================================================================
   // Both follow the raw m_dose_tready. room_q lags the port by one cycle, so
   // at most one advance delivers a beat that the formatter has not taken.

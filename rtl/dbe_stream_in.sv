@@ -53,6 +53,28 @@ module dbe_stream_in
   logic ready_free_q;
   logic ready_take_q;
 
+  // Pin register and skid
+  localparam int PIN_BITS = SEG_PX + 3;
+  logic                pin_valid_q;
+  logic [PIN_BITS-1:0] pin_beat_q;
+  logic                pin_skid_valid_q;
+  logic [PIN_BITS-1:0] pin_skid_q;
+  logic                pin_ready_q;
+  logic [PIN_BITS-1:0] port_beat;
+  logic                push;
+  logic                pop;
+  logic                pin_free;
+  logic                pin_valid_next;
+  logic                pin_skid_valid_next;
+
+  // Beat offered to the input register
+  logic              beat_valid;
+  logic [SEG_PX-1:0] beat_pixels;
+  logic              beat_start;
+  logic              beat_final;
+  logic              beat_last;
+  logic              accept;
+
   // Input register
   logic              in_valid;
   logic [SEG_PX-1:0] in_pixels;
@@ -99,25 +121,63 @@ module dbe_stream_in
   assign take_final = take & swath_q & in_final;
   assign abort      = fault & swath_q;
 
-  // The distribution register of the reset synchronizer gates the ready, so
-  // no beat is accepted from the edge at which the core enters reset.
-  // !in_valid | consume is taken from ready_free_q, ready_take_q and room_q:
-  // the registers of the advance sit by the SRAM block, half the die from
-  // the port, whose budget leaves no room for the four gates of consume.
-  assign s_pix_tready = !core_reset & (ready_free_q | (room_q & ready_take_q));
-  assign transfer     = s_pix_tvalid & s_pix_tready;
+  // ==========================================================================
+  // Pin register and skid, edge 0
+  // ==========================================================================
+  // Every s_pix_ input and the ready are registered at the west pins, so no
+  // port path crosses the die to the framing logic and the advance sources
+  // at the spine center. The ready is registered too, so a beat that arrives
+  // while the input register is full waits in the skid. The distribution
+  // register of the reset synchronizer gates the ready, so no beat is
+  // accepted from the edge at which the core enters reset.
+
+  assign s_pix_tready = pin_ready_q & !core_reset;
+  assign port_beat    = {s_pix_tlast, s_pix_tuser, s_pix_tdata};
+  assign push         = s_pix_tvalid & s_pix_tready;
+  assign pop          = pin_valid_q & accept;
+  assign pin_free     = !pin_valid_q | pop;
+
+  assign pin_valid_next      = !pin_free | pin_skid_valid_q | push;
+  assign pin_skid_valid_next = pin_skid_valid_q ? !pin_free : push & !pin_free;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pin_valid_q      <= 1'b0;
+      pin_skid_valid_q <= 1'b0;
+      pin_ready_q      <= 1'b1;
+    end else begin
+      pin_valid_q      <= pin_valid_next;
+      pin_skid_valid_q <= pin_skid_valid_next;
+      pin_ready_q      <= !pin_skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_free)
+      pin_beat_q <= pin_skid_valid_q ? pin_skid_q : port_beat;
+    if (!pin_skid_valid_q)
+      pin_skid_q <= port_beat;
+  end
+
+  assign beat_valid = pin_valid_q;
+  assign {beat_last, beat_final, beat_start, beat_pixels} = pin_beat_q;
 
   // ==========================================================================
-  // Input register
+  // Input register, edge 1
   // ==========================================================================
+  // !in_valid | consume is taken from ready_free_q, ready_take_q and room_q,
+  // which are two gates from the pin register's enable.
+
+  assign accept   = !core_reset & (ready_free_q | (room_q & ready_take_q));
+  assign transfer = beat_valid & accept;
 
   dbe_gated_register #(
     .WIDTH (SEG_PX + 3)
   ) u_input (
     .clk         (clk),
-    .enable      (s_pix_tready),
+    .enable      (accept),
     .test_enable (scan_en),
-    .data_in     ({s_pix_tlast, s_pix_tuser, s_pix_tdata}),
+    .data_in     ({beat_last, beat_final, beat_start, beat_pixels}),
     .data_out    ({in_last, in_final, in_start, in_pixels})
   );
 
@@ -129,9 +189,9 @@ module dbe_stream_in
   // ==========================================================================
 
   assign valid_next   = transfer | (in_valid & !consume);
-  assign start_next   = s_pix_tready ? s_pix_tuser[0] : in_start;
-  assign final_next   = s_pix_tready ? s_pix_tuser[1] : in_final;
-  assign last_next    = s_pix_tready ? s_pix_tlast : in_last;
+  assign start_next   = accept ? beat_start : in_start;
+  assign final_next   = accept ? beat_final : in_final;
+  assign last_next    = accept ? beat_last : in_last;
   assign segment_next = segment_q + SEGMENT_BITS'(advance);
   assign zero_next    = segment_next == '0;
   assign end_next     = segment_next == LAST_SEGMENT;
@@ -216,7 +276,7 @@ module dbe_stream_in
 
   always_ff @(posedge clk) begin
     if (!core_reset && reset_edges_q[1])
-      ready_terms : assert (s_pix_tready == (!in_valid | consume));
+      ready_terms : assert (accept == (!in_valid | consume));
   end
 
 endmodule

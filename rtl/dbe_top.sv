@@ -242,7 +242,7 @@ module dbe_top
   assign scan_out[SCAN_CHAINS-1:TILES*TILE_CHAINS] = '0;
 
   // ==========================================================================
-  // Output, edge 10
+  // Output, edge 11
   // ==========================================================================
 
   dbe_output u_output (

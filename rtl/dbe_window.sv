@@ -70,7 +70,7 @@ module dbe_window
   );
 
   // ==========================================================================
-  // Previous segment, edge 2
+  // Previous segment, edge 3
   // ==========================================================================
 
   for (genvar group = 0; group < SEGMENT_GROUPS; group++) begin : gen_previous
@@ -89,7 +89,7 @@ module dbe_window
   end
 
   // ==========================================================================
-  // Left halo, edge 2
+  // Left halo, edge 3
   // ==========================================================================
   // The last seven columns of the segment before the previous one.
 
@@ -123,7 +123,7 @@ module dbe_window
   end
 
   // ==========================================================================
-  // Window, edge 3
+  // Window, edge 4
   // ==========================================================================
   // Columns 0 to 6 come from the halo, 7 to 38 from the previous segment and
   // 39 to 45 from the segment register, which already holds segment s+1.

@@ -17,7 +17,7 @@ package dbe_tb_ref_pkg;
   localparam int BINS          = 7;
   localparam int TABLES        = 4;
   localparam int CENTER_DELAY  = 8 * SEGMENTS;
-  localparam int LATENCY       = CENTER_DELAY + 11;
+  localparam int LATENCY       = CENTER_DELAY + 12;
   localparam int LATENCY_LIMIT = CENTER_DELAY + 17;
 
   typedef bit [SWATH_PX-1:0] line_t;

@@ -235,12 +235,12 @@ module dbe_top_tb;
       return 0;
     end
 
-    // An output transfer 11 edges after the producer's input transfer had
-    // no stall in between, so the lookup register loaded at edge 7
+    // An output transfer 12 edges after the producer's input transfer had
+    // no stall in between, so the lookup register loaded at edge 8
     producer    = swath.producer_time(index);
     lookup_edge = -1;
-    if (index + CENTER_DELAY < swath.times.size() && cycle - producer == 11)
-      lookup_edge = producer + 7;
+    if (index + CENTER_DELAY < swath.times.size() && cycle - producer == 12)
+      lookup_edge = producer + 8;
 
     for (int k = 0; k < SEG_PX; k++) begin
       scan_t scan;
@@ -514,10 +514,11 @@ module dbe_top_tb;
     end
 
     // One cycle after expose_en falls nothing advances. The output register
-    // and the skid may still hand over two beats, the input register take one.
+    // and the skid may still hand over two beats, and the pin register, its
+    // skid and the input register take three.
     if (window_out > 2)
       fail($sformatf("%0d dose beats left after expose_en fell", window_out));
-    if (window_in > 1)
+    if (window_in > 3)
       fail($sformatf("%0d swath beats entered after expose_en fell", window_in));
     if (!expose_en) begin
       expose_low_edges++;
@@ -1010,7 +1011,7 @@ module dbe_top_tb;
     wait_done(6000);
     if (latency_max > LATENCY_LIMIT)
       fail($sformatf("latency %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
-    note($sformatf("every beat took exactly %0d cycles (8 lines plus 11), limit %0d", LATENCY, LATENCY_LIMIT));
+    note($sformatf("every beat took exactly %0d cycles (8 lines plus 12), limit %0d", LATENCY, LATENCY_LIMIT));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1161,7 +1162,7 @@ module dbe_top_tb;
   // --------------------------------------------------------------------------
 
   // Writes during traffic whose land edge is known. With ready and
-  // expose_en high and no input bubbles, a beat's lookup register loads 7
+  // expose_en high and no input bubbles, a beat's lookup register loads 8
   // edges after its input transfer. Every line of the swath is the field
   // line, and each table write lands while the center line is at least
   // seven lines from either end of the swath and the beats on both sides of

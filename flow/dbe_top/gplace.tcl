@@ -58,8 +58,9 @@ foreach port [get_ports -filter "direction == input"] {
 # SRAM block, at the middle of the spine, so that the advance tree reaches
 # both tile rows, the SRAM controls and the west pins in one cycle. The core
 # reset synchronizer joins them, since its last stage gates s_pix_tready.
-# The two registered terms of s_pix_tready (ready_*) stay free, so that the
-# placer may pull them and the ready's gates toward the west port.
+# The pin register with its skid (pin_*) and the two registered terms of
+# its ready (ready_*) stay free, so that the placer may pull them toward the
+# west pins.
 
 set sram_left 1e12
 set sram_right -1e12
@@ -93,7 +94,8 @@ set group [odb::dbGroup_create $region stall_sources]
 set members 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {([string match u_stream_in.* $name] && ![string match u_stream_in.ready_* $name]) ||
+  if {([string match u_stream_in.* $name] && ![string match u_stream_in.ready_* $name] &&
+       ![string match u_stream_in.pin_* $name]) ||
       [string match u_output.room_q* $name] || [string match u_core_reset.* $name]} {
     $group addInst $inst
     incr members

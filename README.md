@@ -28,7 +28,7 @@ The table gives each target of the specification against the measured result.
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
 | Core clock at SS after the clock tree | no negative slack | top WNS -212 ps at global route, on `m_dose_tready` into the early-clocked output gates | `top_route` | open |
 | Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload` | met |
-| Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 11 cycles (1,035 cycles) | bench `latency` | met |
+| Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
 | Advance to every tile's `ctl_advance`, placed | within half the period | 15.8 ps to spare | `top_place` | met at placement |
 | SLVT share | at most 28% of cells | tile 0.0%, top 1.8% (placed) | floorplan check | met at placement |
@@ -66,14 +66,22 @@ because every SRAM input is held from one rising edge to the next. Coverage is
 
 ## Tools and commands
 
-The project needs the installed OpenROAD, OpenROAD-flow-scripts, Yosys with
-`read_slang`, Verilator, Python 3 with numpy, and the sign-off command
-`signoff`. Only SIGNOFF PASS from `signoff` counts as signed off.
+The project needs the installed OpenROAD, OpenROAD-flow-scripts, OpenSTA,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with
+numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
+`signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
 | `make check` | the test command, run by `.ci/run`: model tests; sign-off lock, design, bench, mutants and coverage at both levels; the tile through placement with its early sign-off; the top through synthesis and floorplan on the placed tile's views with its early sign-off; the floorplan and scan check; and the open items of `signoff/pending` |
 | `make tile-place`, `make top-place` | a level through detailed placement |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
+| `make tile-final`, `make top-gds` | a level to its final database, SPEF and GDS |
+| `make tile-views` | the final tile's abstract LEF and Liberty at SS, TT and FF, one corner a session |
+| `make tile-signoff`, `make top-signoff` | `signoff run` on a final level |
+| `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
+| `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
+| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); takes hours and runs outside CI |
+| `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 
 `build/` holds every result and is rebuilt from the committed files.
