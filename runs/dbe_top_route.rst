@@ -200,3 +200,86 @@ The top was not rebuilt on the routed tile's views, which did not exist
 during this run. A TT view of the tile from the same trial-tree tile serves
 the typical corner. Shift-mode timing and the flat timing of the hierarchy
 were not run.
+
+7. Second pass: what the first pass called for
+==============================================
+
+The top was rebuilt on the routed tile's views (run E of the tile, with a
+221 ps clock insertion at SS against 184 ps in the placed tile's view). The
+runs below took the changes one at a time and each was judged at the tree
+or at global route before the detailed route was started.
+
+7.1 Detailed route markers of the first pass
+--------------------------------------------
+
+The first pass of the first detailed route was repeated alone with its marker
+file (``-droute_end_iter 0``, 24 minutes, 17.3 GB). Of its 5,764 violations,
+4,900 lay within 14 um of the SRAM block's two pin edges (x = 230 and
+297 um), on M2 to M5, and 1,178 touched a supply net::
+
+    ('Metal Spacing', 'M3') 742   ('Lef58EolKeepOut', 'M4') 586
+    ('Lef58EolKeepOut', 'M2') 549 ('Short', 'M2') 334   ('Short', 'M3') 293
+
+Rows were then cut for 10 um beside each pin edge, so that no cell, rail or
+rail via stack stands in the pins' escape (``tapcell.tcl``). The first pass
+on that floorplan (run ``top_b_droute``) still gave 6,368 violations, now
+10 to 30 um from the pin edges, where the window and segment registers and
+their hold buffers are packed against the cleared rows. The global placer
+now pads every cell by two sites on each side. Padding in the legalizer as
+well stopped it with a segmentation fault in ``checkPadding`` beside the
+keep-out's blockage, so it is left to the global placer.
+
+7.2 Clock tree
+--------------
+
+Buffering each tile's clock pin from its own buffer (for the clock-pin slew
+of the first pass) made the tiles the latest branches by about 60 ps, and the
+branch balancing, one buffer a round, stopped at its 16th round with 814
+buffers and the branches still apart. Hold repair then ran out of buffers::
+
+    [INFO RSZ-0032] Inserted 5467 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The balancing now adds up to four stages a round and ends within half a
+stage, and hold repair may add buffers up to 60% of the instances. It also
+runs again on global-route parasitics (``balance.tcl``), since the branches
+drift apart once the wires are routed. In run ``top_b_groute`` that took the
+skew across the hierarchy from 167.9 to 84.3 ps at SS and from 123.6 to
+61.6 ps at FF.
+
+The balancing pushes every branch to the latest mean arrival, about 800 ps
+at SS. With 5% derates on both clock paths, that alone costs about 80 ps on
+every port path, and the tile views' insertion of 221 ps sets the target.
+A tree that reaches the tile pins earlier than the other branches, rather
+than delaying the other branches, would lower it. This is not done.
+
+7.3 RTL changes from the reports
+--------------------------------
+
+Two changes came from the global-route paths (DR-19 and DR-20 in the design
+review).
+
+.. table:: Port paths before and after the RTL changes, SS, global route
+
+   =======================================  ==============  ==============
+   Path                                     Before          After
+   =======================================  ==============  ==============
+   ``m_dose_tready`` to output gate enable  -238.1 ps       removed
+   ``m_dose_tready`` to output data mux     (none)          -116.3 ps
+   ``s_pix_tlast`` to ``take_q``            -296.2 ps       removed
+   ``s_pix_tready`` output                  -120.5 ps       removed
+   =======================================  ==============  ==============
+
+The output register's gates now open on registered terms, and a stalled
+beat is held by a data multiplexer on ``m_dose_tready``. Every ``s_pix_``
+input and ``s_pix_tready`` are registered at the west pins, with a one-beat
+skid, which costs one cycle of latency (1,036 cycles).
+
+With both, run ``top_c`` had no port path from ``s_pix_`` among its worst.
+Its worst paths at global route were ``m_dose_tvalid`` and the markers from
+the core reset's distribution register at the spine center (-98.2 ps),
+configuration registers into tile 15 (-90.2 ps) and ``room_q`` into tile 12's
+``ctl_advance`` (-87.5 ps). Its skew across the hierarchy was 132.2 ps at SS
+and 107.4 ps at FF. Its database was lost: the script of its running global
+route stage was edited, and the session read the changed file from its old
+offset (``invalid command name "_groute.rpt"``).

@@ -13,3 +13,12 @@ tile_route_b,dbe_tile,final (drc V1.S.3),95.0,0.0,7.0,0,67,1978.3,15712,dbe_tile
 tile_route_c,dbe_tile,final (SIGNOFF PASS),92.3,0.0,8.3,0,0,1976.7,15692,dbe_tile_route.rst
 tile_route_d,dbe_tile,final (hold below flat margin),63.0,0.0,5.6,0,,1979.0,15725,dbe_tile_route.rst
 tile_signoff,dbe_tile,final (SIGNOFF PASS),71.1,0.0,11.9,0,0,2026.5,16377,dbe_tile_signoff.rst
+top_route_diag,dbe_top,13_droute first pass of top_route (markers),,,,0,5764,,,dbe_top_route.rst
+top_cts_pinbuf,dbe_top,11_cts tile pin buffers one stage a round (RSZ-0060),-134.1,-10978.9,-57.7,,,,,dbe_top_route.rst
+top_cts_stages,dbe_top,11_cts four stages a round,-99.0,-5895.6,-5.9,,,,,dbe_top_route.rst
+top_groute_stages,dbe_top,12_groute m_dose_tready to output data mux,-116.3,-13612.6,-20.9,0,,,,dbe_top_route.rst
+top_b_cts,dbe_top,11_cts SRAM pin escape rows,-143.8,-37212.2,5.4,,,,,dbe_top_route.rst
+top_b_groute,dbe_top,12_groute branches balanced again,-296.2,-24897.4,-12.8,0,,,,dbe_top_route.rst
+top_b_droute,dbe_top,13_droute first pass (stopped),,,,0,6368,,,dbe_top_route.rst
+top_c_cts,dbe_top,11_cts pin register at the west pins,-72.8,-2398.2,-29.7,,,,,dbe_top_route.rst
+top_c_groute,dbe_top,12_groute (database lost to a script edit),-98.2,-10238.9,-24.1,0,,,,dbe_top_route.rst

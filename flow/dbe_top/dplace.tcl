@@ -19,6 +19,7 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 source flow/common/place.tcl
+
 hold_advance_budget 889
 
 detailed_placement

@@ -18,6 +18,7 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 source flow/common/place.tcl
+
 hold_advance_budget 889
 
 set block [ord::get_db_block]
@@ -119,7 +120,13 @@ puts "stall source region: $members cells"
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_placement -timing_driven -density 0.60
+# In the first detailed routes of the top, 5,000 of 6,400 first-pass
+# violations (M2 and M3 spacing, end of line and shorts at cell pins) lay in
+# the cells packed 10 to 30 um beside the SRAM block's pin edges. The global
+# placer pads every cell by two sites on each side, which the sparse spine
+# affords. The legalizer is given no padding: with the keep-out's blockage it
+# stops in checkPadding (signal 11).
+global_placement -timing_driven -density 0.60 -pad_left 2 -pad_right 2
 
 estimate_parasitics -placement
 repair_design

@@ -50,6 +50,18 @@ one survives, an inverted SRAM clock, which no zero-delay simulation can show
 because every SRAM input is held from one rising edge to the next. Coverage is
 100% of lines and branches.
 
+## Outline and RTL freeze
+
+The RTL is frozen at the commit that adds the pin register (DR-20), with the
+outline that the specification derives from its measured cell areas in
+section 8.3: the tile 50.868 x 70.470 um (3,584.7 um2, 57.8% at floorplan)
+and the top 527.040 x 263.520 um (138,885.6 um2), twice as wide as it is
+tall. At 54% the top's own cells, the tiles and the SRAMs would need a die
+248.3 um tall, which leaves bands of about 4.4 um above and below the SRAM
+block. The outline keeps the spine of about 120 um that the design review
+asks for (DR-12), so the top starts at 47.9%, an open item. Both die areas
+stand as goals (`die_area_um2`) in the sign-off configurations.
+
 ## Layout of the repository
 
 | Folder | Contents |
