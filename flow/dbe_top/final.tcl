@@ -24,6 +24,21 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Net names
+# The tree step names each tile pin's buffer and its output net alike
+# (clk_tile_K), and Yosys then refuses the final netlist (a cell named like a
+# signal). Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from their drivers"
+
 # Extraction drops the router's patches, so the database and DEF are
 # written first.
 write_db $dir/final.odb
