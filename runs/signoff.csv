@@ -1,5 +1,5 @@
 name,figure,value
-dbe_tile,bench_cycles,11897
+dbe_tile,bench_cycles,11898
 dbe_tile,bench_pixels_per_cycle,32
 dbe_tile,bench_workload_start_ns,4193
 dbe_tile,cell_area_um2,2026.5
@@ -9,7 +9,7 @@ dbe_tile,excepted_endpoints,0
 dbe_tile,exceptions,2
 dbe_tile,hold_slack_ns,0.011858
 dbe_tile,period_ns,0.889
-dbe_tile,power_mw,3.44165
+dbe_tile,power_mw,3.44139
 dbe_tile,setup_slack_ns,0.071074
 dbe_tile,synth_cells,15396
 dbe_tile,timed_endpoints,6696

@@ -28,6 +28,15 @@ name = "shift"
 sdc  = ["constraints/dbe_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload loads the tables with a fast ring clock, then runs its traffic
+# with ring_clk at its own period from the time that it prints.
+
+[power]
+from_ns = "workload_start_ns"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -57,12 +66,6 @@ scheme = "reset"
 from   = ["ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous ring reset, synchronized by u_ring_reset"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer stages are scan flops that take SI, so the resets reach no register"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -13,7 +13,7 @@ TOP            := $(BUILD)/dbe_top
 TOP_TILE_VIEWS ?= $(BUILD)/dbe_tile/views
 TOP_VIEWS      := $(addprefix $(TOP_TILE_VIEWS)/,dbe_tile.lef dbe_tile_ss.lib dbe_tile_ff.lib)
 TOP_RTL        := rtl/dbe_pkg.sv $(filter-out rtl/dbe_pkg.sv,$(sort $(wildcard rtl/dbe_*.sv)))
-TOP_SDC        := constraints/dbe_top_func.sdc
+TOP_SDC        := constraints/dbe_top_func.sdc constraints/dbe_top_ring_chain.tcl
 TOP_COMMON     := flow/common/kit.tcl flow/dbe_top/views.tcl
 TOP_ENV         = TOP_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS)
 

@@ -1,0 +1,34 @@
+# ============================================================================
+# dbe_top_ring_chain.tcl : scan ports of the ring_clk chain
+# ============================================================================
+
+# Stitching picks the port of ring_clk's chain by place, so it is found from
+# the SI pins of ring_clk's registers, back through buffers to a port. Before
+# stitching no SI pin leads to a scan port, and every one stays on clk.
+set ring_scan_in  {}
+set ring_scan_out {}
+foreach cell [all_registers -clock ring_clk -cells] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "name == SI"]]
+  for {set depth 0} {$depth < 8 && [llength $net] == 1} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0 || [string first / [get_full_name [lindex $driver 0]]] < 0} {
+      foreach port [get_ports scan_in*] {
+        if {[get_full_name $port] eq [get_full_name $net]} {
+          lappend ring_scan_in $port
+          set name [string map {scan_in scan_out} [get_full_name $port]]
+          foreach out [get_ports scan_out*] {
+            if {[get_full_name $out] eq $name} {
+              lappend ring_scan_out $out
+            }
+          }
+        }
+      }
+      break
+    }
+    set source [get_cells -of_objects [lindex $driver 0]]
+    if {![string match {BUF*} [get_property $source ref_name]]} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $source -filter "direction == input"]]
+  }
+}
