@@ -8,8 +8,12 @@
 set ring_scan_in  {}
 set ring_scan_out {}
 foreach cell [all_registers -clock ring_clk -cells] {
-  set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "name == SI"]]
-  for {set depth 0} {$depth < 8 && [llength $net] == 1} {incr depth} {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == SI"]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  for {set depth 0} {$depth < 8 && [llength $net] == 1 && $net ne "NULL"} {incr depth} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] == 0 || [string first / [get_full_name [lindex $driver 0]]] < 0} {
       foreach port [get_ports scan_in*] {
@@ -26,7 +30,7 @@ foreach cell [all_registers -clock ring_clk -cells] {
       break
     }
     set source [get_cells -of_objects [lindex $driver 0]]
-    if {![string match {BUF*} [get_property $source ref_name]]} {
+    if {$source eq "NULL" || ![string match {BUF*} [get_property $source ref_name]]} {
       break
     }
     set net [get_nets -quiet -of_objects [get_pins -of_objects $source -filter "direction == input"]]
