@@ -283,3 +283,57 @@ configuration registers into tile 15 (-90.2 ps) and ``room_q`` into tile 12's
 and 107.4 ps at FF. Its database was lost: the script of its running global
 route stage was edited, and the session read the changed file from its old
 offset (``invalid command name "_groute.rpt"``).
+
+8. Routed top
+=============
+
+Run ``top_d`` took the frozen RTL from synthesis through the padded global
+placement, the tree with both balancing passes, global route and detailed
+route to the final database and GDS, on the routed tile's views (8 threads
+for the detailed route). Its detailed route converged in eight iterations,
+in 35 minutes and 19.0 GB at its peak::
+
+    [INFO DRT-0199]   Number of violations = 4987.    (first pass)
+    [INFO DRT-0199]   Number of violations = 835.
+    [INFO DRT-0199]   Number of violations = 584.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.       (eighth pass)
+
+The first pass's 4,987 against 6,368 without the padding came with a fast
+convergence, where the first detailed route of the first pass still had 3,478
+violations in its second iteration.
+
+.. table:: Top at each stage (flow figures, SS setup and the worse hold)
+
+   ============  ==========  ===========  ========  ==========  ==========
+   Stage         WNS ps      TNS ps       Hold ps   Skew SS ps  Skew FF ps
+   ============  ==========  ===========  ========  ==========  ==========
+   11_cts        -103.8      -10,747.3    -25.4     193.7       101.4
+   12_groute     -175.9      -23,687.1    -23.8     148.7       98.1
+   final         -133.1      -21,258.9    -33.9     138.4       80.7
+   ============  ==========  ===========  ========  ==========  ==========
+
+The final figures are from the extracted SPEF on the tile's abstract views
+and the SRAM's typical-only view, so they are estimates. The worst setup
+paths at the final stage start at ``m_dose_tready`` into the output
+register's data multiplexer, whose gated branch is clocked ahead of the mean
+arrival, and at the tiles' ``scan_out`` into the top's ``scan_out`` ports,
+which in the functional mode carry each tile's 573 ps clock-to-output of its
+last chain flop. The worst hold paths are scan shift paths (``SI``), which
+the flow times with ``scan_en`` free.
+
+The tree's buffers at the tiles' clock pins were named like their nets
+(``clk_tile_K``), and Yosys refused the final netlist in the sign-off's
+gate-level simulation::
+
+    ERROR: Cannot add cell `\clk_tile_010019' because a signal with the same
+    name was already created
+
+The final stage now renames every net that shares its name with an
+instance (16 nets). It changes no shape.
+
+The final database holds 18,396 cells of the top's own, beside the 16 tiles,
+four SRAMs, 15,229 taps and the fill. SLVT is 7.0% of the own cells, and the
+own checks of the floorplan targets on the final layout pass except the four
+stall-source distances (57 to 65 um from the spine center, against 38.1 um)
+and the starting utilization (47.9%).

@@ -22,3 +22,7 @@ top_b_groute,dbe_top,12_groute branches balanced again,-296.2,-24897.4,-12.8,0,,
 top_b_droute,dbe_top,13_droute first pass (stopped),,,,0,6368,,,dbe_top_route.rst
 top_c_cts,dbe_top,11_cts pin register at the west pins,-72.8,-2398.2,-29.7,,,,,dbe_top_route.rst
 top_c_groute,dbe_top,12_groute (database lost to a script edit),-98.2,-10238.9,-24.1,0,,,,dbe_top_route.rst
+top_d_cts,dbe_top,11_cts padded global placement,-103.8,-10747.3,-25.4,,,,,dbe_top_route.rst
+top_d_groute,dbe_top,12_groute,-175.9,-23687.1,-23.8,0,,,,dbe_top_route.rst
+top_d_droute,dbe_top,13_droute 8 iterations,,,,0,0,,,dbe_top_route.rst
+top_final,dbe_top,final (extracted),-133.1,-21258.9,-33.9,0,0,66489,18396,dbe_top_route.rst

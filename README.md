@@ -8,16 +8,20 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 (889 ps) at SS, 0.63 V, 100 C, built from 16 copies of one hardened tile,
 `dbe_tile`.
 
-![Placed engine top](runs/dbe_top_place.png)
+![Routed engine top](runs/dbe_top_final.png)
 
 **Status: not signed off.** The tile, `dbe_tile`, is signed off: its full
-`signoff` run gives SIGNOFF PASS (run `tile_signoff`). The top, `dbe_top`, is
-placed at full size and meets placed timing at SS. It has its scan chains and
-clock tree and has reached global route, with setup still short after the
-tree, so the engine as a whole is not signed off. Open items stand
-in `signoff/pending` with their figures. The figures below come from the runs
-named in the table and recorded in `runs/`, made on commit 859e72f and the
-commits after it up to this README's.
+`signoff` run on the frozen RTL gives SIGNOFF PASS (run `tile_signoff`). The
+top, `dbe_top`, is routed to GDS at full size with no router violation, and
+its full `signoff` run in both modes at SS, TT and FF gives SIGNOFF FAIL (run
+`top_signoff`): function, equivalence, crossings, placement, routing, LVS,
+grid and constraints pass, while setup on `m_dose_tready` (-137.2 ps at SS),
+hold on scan shift paths (-33.9 ps at FF), clock-pin slew at TT, port skew,
+data slew and two DRC rules in the grid's via stacks miss. The project's flat
+timing across the hierarchy fails too (skew 145.6 ps at SS). Every miss stands
+in `signoff/pending` with its figure, and `runs/dbe_top_signoff.rst` gives
+the causes. The figures below come from the runs named in the table and
+recorded in `runs/`, made on commits 6f7d1ff to this README's commit.
 
 ## Targets
 
@@ -26,21 +30,23 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
-| Core clock at SS after the clock tree | no negative slack | top WNS -212 ps at global route, on `m_dose_tready` into the early-clocked output gates | `top_route` | open |
+| Core clock at SS after the clock tree | no negative slack | top WNS -137.2 ps extracted, `m_dose_tready` into the output register's data multiplexer | `top_signoff` | open |
 | Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Advance to every tile's `ctl_advance`, placed | within half the period | 15.8 ps to spare | `top_place` | met at placement |
-| SLVT share | at most 28% of cells | tile 0.0%, top 1.8% (placed) | floorplan check | met at placement |
-| Scan chains | at most 400 flops | tile 330, top 310 (flushed in simulation) | scan shift simulation | met |
+| Stall and exposure-enable paths, flat across the hierarchy | one cycle | -35.1 ps at SS into a top window gate, -1.0 ps into tile 15 | `make check-flat` on `top_final` | open |
+| SLVT share | at most 28% of cells | tile 0.3%, top 7.0% (final layouts) | floorplan check | met |
+| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
-| Clock skew across the hierarchy | at most 100 ps | 140.5 ps at SS at global route (95.3 ps at the tree), estimate on the placed tile's views | `top_route` | open |
+| Clock skew across the hierarchy | at most 100 ps | 145.6 ps at SS, 108.6 ps at FF, flat (138.4 and 80.7 ps on the tile views) | `make check-flat` on `top_final` | open |
 | Starting utilization | 54% top, 58% tile | top 47.9%, tile 57.8% | floorplan check | top open |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
-| Top's own cells | about 14,000 (planned) | 8,213 | `top_place` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.105%; top not measured yet | `tile_signoff` | tile met, top open |
-| Setup and hold at SS and FF in every mode, extracted | no negative slack | tile setup +71.1 ps, hold +11.9 ps; top not routed yet | `tile_signoff` | tile met, top open |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `tile_signoff` | met |
+| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 18,396 placed with tree and repair buffers | `top_final` | planned size corrected |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.105%; top see `top_signoff` | `tile_signoff`, `top_signoff` | tile met |
+| Setup and hold at SS and FF in every mode, extracted | no negative slack | tile setup +71.1 ps, hold +11.9 ps; top setup -137.2 ps, hold -33.9 ps | `tile_signoff`, `top_signoff` | tile met, top open |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `tile_signoff` | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL | `top_signoff` | open |
+| Die area | the outline at RTL freeze | tile 3,584.7 um2, top 138,885.6 um2 | `goals` of both runs | met |
 
 Timing figures of the top rest on the SRAM's typical-only Liberty view (with a
 10% derate) and on abstract tile views, so they are estimates.
