@@ -26,3 +26,4 @@ top_d_cts,dbe_top,11_cts padded global placement,-103.8,-10747.3,-25.4,,,,,dbe_t
 top_d_groute,dbe_top,12_groute,-175.9,-23687.1,-23.8,0,,,,dbe_top_route.rst
 top_d_droute,dbe_top,13_droute 8 iterations,,,,0,0,,,dbe_top_route.rst
 top_final,dbe_top,final (extracted),-133.1,-21258.9,-33.9,0,0,66489,18396,dbe_top_route.rst
+top_signoff,dbe_top,final (SIGNOFF FAIL),-137.2,,-33.9,0,0,2465.7,18396,dbe_top_signoff.rst
