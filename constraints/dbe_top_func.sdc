@@ -126,16 +126,10 @@ set_output_delay {*}$ring -min 0    [get_ports ring_sdo]
 # the ring's budgets.
 source constraints/dbe_top_ring_chain.tcl
 
-set scan_in  [get_ports {scan_en scan_in*}]
-set scan_out [get_ports scan_out*]
-foreach port [concat $ring_scan_in $ring_scan_out] {
-  set scan_in  [lsearch -all -inline -not -exact $scan_in $port]
-  set scan_out [lsearch -all -inline -not -exact $scan_out $port]
-}
-set_input_delay  {*}$core -max [expr {0.5 * $period}] $scan_in
-set_input_delay  {*}$core -min 0                      $scan_in
-set_output_delay {*}$core -max [expr {0.5 * $period}] $scan_out
-set_output_delay {*}$core -min 0                      $scan_out
+set_input_delay  {*}$core -max [expr {0.5 * $period}] $clk_scan_in
+set_input_delay  {*}$core -min 0                      $clk_scan_in
+set_output_delay {*}$core -max [expr {0.5 * $period}] $clk_scan_out
+set_output_delay {*}$core -min 0                      $clk_scan_out
 if {[llength $ring_scan_in] > 0} {
   set_input_delay  {*}$ring -max [expr {0.5 * $ring_period}] $ring_scan_in
   set_input_delay  {*}$ring -min 0                            $ring_scan_in

@@ -1,5 +1,5 @@
 # ============================================================================
-# dbe_top_ring_chain.tcl : scan ports of the ring_clk chain
+# dbe_top_ring_chain.tcl : scan ports by clock, ring_clk chain found
 # ============================================================================
 
 # Stitching picks the port of ring_clk's chain by place, so it is found from
@@ -35,4 +35,12 @@ foreach cell [all_registers -clock ring_clk -cells] {
     }
     set net [get_nets -quiet -of_objects [get_pins -of_objects $source -filter "direction == input"]]
   }
+}
+
+# Scan enable and the other chains' ports, on clk
+set clk_scan_in  [get_ports {scan_en scan_in*}]
+set clk_scan_out [get_ports scan_out*]
+foreach port [concat $ring_scan_in $ring_scan_out] {
+  set clk_scan_in  [lsearch -all -inline -not -exact $clk_scan_in $port]
+  set clk_scan_out [lsearch -all -inline -not -exact $clk_scan_out $port]
 }
