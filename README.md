@@ -21,7 +21,7 @@ data slew and two DRC rules in the grid's via stacks miss. The project's flat
 timing across the hierarchy fails too (skew 145.6 ps at SS). Every miss stands
 in `signoff/pending` with its figure, and `runs/dbe_top_signoff.rst` gives
 the causes. The figures below come from the runs named in the table and
-recorded in `runs/`, made on commits 6f7d1ff to this README's commit.
+recorded in `runs/`, made on commits c166794 to this README's commit.
 
 ## Targets
 
