@@ -59,12 +59,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-# The outline fixed at RTL freeze (specification, section 8.3)
-
-[[goal]]
-figure = "die_area_um2"
-max    = 3584.7
