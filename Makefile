@@ -78,7 +78,9 @@ $(TILE)/stamps/views.sha: FORCE
 	$(call stamp,$@,flow/dbe_tile/views.tcl $(TILE_SDC) $(TILE_COMMON))
 
 # Synthesis
-$(TILE)/1_synth.v: $(TILE)/stamps/1_synth.sha $(TILE_PKG) $(KIT)/.done
+# The package is hashed in the stamp. It is only an order-only prerequisite
+# here, so that a fresh checkout, whose files are all new, reruns nothing.
+$(TILE)/1_synth.v: $(TILE)/stamps/1_synth.sha $(KIT)/.done | $(TILE_PKG)
 	$(call orfs_synth,dbe_tile,$(TILE),TILE_PKG=$(TILE_PKG))
 
 $(TILE)/1_synth.odb: $(TILE)/1_synth.v
