@@ -469,44 +469,54 @@ edges.
 The die is twice as wide as it is tall. Sixteen tiles stand in two rows of
 eight, north and south of a horizontal spine, with tiles 2j and 2j+1 at column
 position j so that each window column is wired only over the tiles that read
-it. The south row is placed at R0 and the north row at MX. Plain channels
-between tiles are 4.86 um wide. The north row ends 42 um short of the east
-edge, clear of the 25 x 25 um keep-out at the northeast corner, which carries
-a placement blockage and routing blockages on M1 to M4.
+it. The south row is placed at R0 and the north row at MX, so that every tile
+pin faces the spine. Plain channels between tiles are 4.86 um wide. The rows
+are moved west until the north row ends 30 um short of the east edge, which
+clears the 25 x 25 um keep-out at the northeast corner by one channel. The
+keep-out carries a placement blockage and routing blockages on M1 to M4.
 
 The four SRAMs form a 2 x 2 block at the middle of the spine. A and C stand in
-the west column with their pins facing west, B and D in the east column with
-their pins facing east, and the upper row is mirrored, so that every pin edge
-faces the window logic beside the block. The advance sources, the input
-register, the ring logic and the reset synchronizers stand beside the block.
-The output register and skid stand at the east end of the spine beside the
-``m_dose_`` pins.
+the west column with their pins facing west, and B and D in the east column
+with their pins facing east. The upper row is mirrored, so that the address
+and control pins of each column meet at the middle of its pin edge. The two
+columns are 16.2 um apart. This central channel holds the advance gate, its
+source flops (``in_valid``, ``step_q``, ``expose_q`` and ``room_q``), the
+core reset synchronizer and the root of the clock tree, all within 38.1 um of
+the spine center. The SRAMs obstruct M1 to M4 only, so the window buses of
+tiles 6 to 9, which face the block, cross it on M5 to M7.
 
-.. table:: Top outline (run ``top_place``)
+The ports stand on the edges that the interface document gives: the pixel
+stream on the west edge, the dose stream on the east edge, and ``clk``, the
+resets, ``expose_en``, the ring and scan on the south edge, with ``clk`` at
+its middle. The pin register of the pixel stream and its skid stand in a
+region at the west pins. The output register, its skid and the buffer tree of
+``m_dose_tready`` stand in a region at the east pins. The window logic and the
+line-store shift logic are placed freely in the spine west and east of the
+block, and every SRAM output pin drives a buffer placed beside it, so that
+the long wires to the window logic are driven by a cell rather than by the
+SRAM.
 
-   ==============================  ======================
+.. table:: Top floorplan
+
+   ==============================  ============================
    Figure                          Value
-   ==============================  ======================
-   Own cell area and scan growth   1,266.3 um2
-   Tiles and SRAMs                 63,139.6 um2
-   Die height from 54%             247.4 um
-   Die                             524.880 x 262.440 um
-   Spine                           118.3 um
-   Utilization at floorplan        47.9%
-   ==============================  ======================
-
-The die height from 54% utilization leaves a spine of about 102 um between the
-tile rows, which holds the 94.1 um SRAM block with about 4 um above and below
-it. The present floorplan keeps a spine of 118 um, so that buffers can stand
-between the block and the tiles that face it, and its utilization is
-therefore 47.9%. This is an open item of the floorplan.
+   ==============================  ============================
+   Die                             496.800 x 248.400 um
+   Core (2.16 um margin)           492.480 x 244.080 um
+   Spine between the tile rows     103.14 um
+   SRAM block                      82.7 x 94.1 um
+   Bands above and below block     4.5 um (16 rows)
+   Central channel                 16.2 um
+   Tile channels                   4.86 um
+   North row to east edge          30 um
+   ==============================  ============================
 
 8.3 Outline at RTL freeze
 -------------------------
 
-The RTL is frozen with the outline below, which then stands as a goal on die
-area in the sign-off configuration of each level. It is derived from the
-measured cell areas of the frozen RTL (run ``top_place`` of the final tile).
+The RTL is frozen with the outline below, which stands as a goal on die area
+in the sign-off limits of each level. It is derived from the measured cell
+areas of the frozen RTL (run ``top_place`` of the final tile).
 
 The tile's core is as wide as its pin edge (164 pins at 0.288 um and the
 margins), and as tall as 58% utilization of the synthesized cells and their
@@ -523,52 +533,150 @@ scan growth requires, in whole rows.
    Core width (pin edge)           48.708 um
    Core height, 253 rows           68.310 um
    Die                             50.868 x 70.470 um
-   Die area (goal, at most)        3,584.7 um2
+   Die area (goal, at most)        3,585.0 um2
    ==============================  ======================
 
-The top's core area at 54% follows from its own cells with their scan
-growth and the 16 tiles and four SRAMs. With a 2.16 um margin on every side,
-a die of width 2h and height h has (2h - 4.32)(h - 4.32) um2 of core.
+The top's core area at 54% follows from its own cells with their scan growth
+and the 16 tiles and four SRAMs. With a 2.16 um margin on every side, a die
+of width 2h and height h has (2h - 4.32)(h - 4.32) um2 of core. The core
+height is rounded down to whole row pairs, so that the die stays within the
+goal and the utilization is at least 54%.
 
 .. table:: Top outline derivation
 
    ==============================  ======================
    Figure                          Value
    ==============================  ======================
-   Own cells                       8,604
-   Own cell area                   1,139.8 um2
-   Scan growth                     162.3 um2
+   Own cells                       8,864
+   Own cell area                   1,175.3 um2
+   Scan growth                     167.6 um2
    Tiles and SRAMs                 63,579.1 um2
-   Core area at 54%                120,150.3 um2
-   Die height from 54%             248.3 um
-   Die height for the spine        263.4 um
-   Die                             527.040 x 263.520 um
-   Die area (goal, at most)        138,885.6 um2
-   Utilization at floorplan        47.9%
+   Core area at 54%                120,225.8 um2
+   Die height from 54%             248.42 um
+   Core height, 452 row pairs      244.08 um
+   Die                             496.800 x 248.400 um
+   Die area (goal, at most)        123,500 um2
+   Utilization at floorplan        54.0%
    ==============================  ======================
 
-The height of 248.3 um from 54% leaves a spine of 103 um, which would hold the
-94.1 um SRAM block with bands of about 4.4 um above and below it. The outline
-keeps the spine of about 120 um that the design review asks for (DR-12), two
-rows of tiles and two core margins, 263.4 um in all, so the top starts at
-47.9% rather than 54%. This shortfall is an open item of the floorplan.
+The spine that remains between the two tile rows is 103.14 um. It holds the
+94.14 um SRAM block with a band of 4.5 um above and below it. The earlier
+outline kept a spine of 120 um for buffers in front of the centre tiles and
+started at 47.9%. That room is now found in the central channel and over the
+SRAMs on M5 to M7.
+
+.. table:: SRAM arrangements in the 103 um spine
+
+   ==========================  ==============  =====================================
+   Arrangement                 Free height     Pin escape
+   ==========================  ==============  =====================================
+   2 x 2 block, pins outward   4.5 um bands    1,042 pins each side into the open
+                                               spine, 180 um wide
+   Row of four, pins paired    28 um bands     2,084 pins into two channels of
+   into two channels                           about 15 um
+   ==========================  ==============  =====================================
+
+The 2 x 2 block is chosen. Its pins escape into the open spine, where the
+line-store logic stands, while a row of four would bring twice as many pins
+into each of two narrow channels between the SRAMs. The block's bands are
+thin, but the centre tiles are reached over the SRAMs, and the central
+channel holds the advance logic at the spine center.
 
 9. Clocks, power and test
 =========================
 
-``clk`` enters at the middle of the south edge. Its tree is balanced to the 16
-tile clock pins, which sit at the middle of each tile's pin edge, and to the
-top's own registers and SRAM clock pins, against the tile's own insertion
-delay, so that the skew across the hierarchy stays within 100 ps. Clock gates
-are ``ICGx1_ASAP7_75t_R`` behind ``dbe_clock_gate``, one for each register
-group of at most about 100 flops of one stage, with their test enable on
-``scan_en``. ``ring_clk`` has its own small tree in the ring logic.
+9.1 Clock tree
+--------------
 
-The supplies are fed at bumps on M9, about 40 um apart and closer over the SRAM
-block, as listed in the bump map of the sign-off configuration. The top has a
-mesh on M8 and M9 that drops to the tiles' M5 straps and to straps over the
-SRAMs. The static IR drop limit of 2% per rail is shared as 0.4% inside the
-tile and 1.6% in the top.
+``clk`` enters at the middle of the south edge, in the channel between tiles
+6 and 8. A root buffer at the south edge of the spine drives two subtrees from
+the spine center, which diverge there.
+
+The tile subtree drives the 16 tile clock pins and nothing else. It is an H
+tree of BUFx16f buffers on M6 and M7 under a non-default rule of double
+spacing at the layers' minimum width: from the center to two nodes two column pitches west and east,
+to four nodes between the columns of each pair, and from each node to a
+buffer 2 um in front of each of its four tile pins. Every tile pin is thus at
+the same wire length from the center (246.6 um), and the tile subtree is
+about 180 ps long at SS on that wire. The kit allows only the widths 0.032,
+0.16, 0.288, 0.416 and 0.544 um on M6 and M7, so a double-width rule would
+break the width rules.
+
+The register subtree drives the top's own clock gates, free registers and
+SRAM clock pins. It begins with one chain of buffers at the spine center,
+which holds all of the delay that brings the top's registers to the mean
+arrival of the tiles' registers. Because the chain is common to every top
+register, paths between top registers keep its common-path credit. Below the
+chain the tree is built by the tree builder, with one buffer level below every
+clock gate, and the gates' branches are then balanced against the free
+registers. Each SRAM's clock pin (about 25 fF) has a buffer of its own on
+the register leaf nearest to it. The tree is built with clock wires
+estimated on M5, and the chain is set again on global-route parasitics.
+
+The skew across the hierarchy is budgeted as follows and checked at SS and FF
+by the flat timing report.
+
+.. table:: Skew budget across the hierarchy
+
+   ===================================  =================
+   Term                                 Budget
+   ===================================  =================
+   Top subtree skew                     at most 30 ps
+   Tile internal skew                   at most 25 ps
+   0.10 x divergent latency             at most 35 ps
+   Balance of the two subtrees' means   at most 10 ps
+   Total                                at most 100 ps
+   ===================================  =================
+
+The divergent latency is the delay from the spine center to a register, the
+tile's insertion included, about 180 ps of tile subtree and 120 to 170 ps
+inside the tile. The 5% derate of each side of a path on it is 10% in all.
+The balance term covers the error of bringing the register subtree's mean to
+the tiles' mean, which rests on the tile's view. The port
+registers (the west pin register, the east output stage, ``expose_q`` and
+the ring ports) are clocked within the port-skew limit of the mean arrival,
+from which every port budget counts. Clock-pin slew is at most 60 ps at TT,
+as sign-off judges it. The constraints set no clock-path slew limit. An ICGx1
+gate meets 60 ps up to about 13 flop clock pins, so the buffer level below
+each gate carries its group, and a gate that still drives more than 10 pins
+is sized to ICGx4 (up to 28) or ICGx8DC. The gate's clock leads its registers by the
+gate and that buffer, and this lead is counted in the ``ctl_advance`` and
+advance budgets.
+
+``ring_clk`` has its own small tree in the ring logic.
+
+9.2 Power
+---------
+
+The supplies are fed at bumps on M9, about 40 um apart and closer over the
+SRAM block, as listed in the bump map of the sign-off configuration. The top
+has M1 and M2 rails and M5 straps in the spine, M5 straps over the SRAMs' M4
+supply stripes, and a mesh of M6, M7, M8 and M9 straps over the whole core
+that drops to the tiles' M5 pins and to the SRAMs' straps. Every via stack
+then lands on a strap of each layer, so no M6 or M7 pad is wider than its
+layer's width rule. Each SRAM draws 10 mW.
+
+.. table:: Top grid
+
+   =======  ==========  =========  =========  ========================
+   Layer    Direction   Width      Pitch      Vias to the layer below
+   =======  ==========  =========  =========  ========================
+   M1, M2   rails       0.018 um   0.54 um    M1 to M2
+   M5       vertical    0.12 um    2.16 um    M2 to M5 stacks
+   M6       horizontal  0.288 um   8.0 um     cut pitch 0.078 um
+   M7       vertical    0.544 um   8.0 um     cut pitch 0.078 um
+   M8       horizontal  1.6 um     8.0 um     cut pitch 0.078 um
+   M9       vertical    1.6 um     8.0 um     cut pitch 0.114 um
+   =======  ==========  =========  =========  ========================
+
+The cut pitches keep the via arrays at the cut spacing that the kit's rules
+ask (45 nm on V6 and V7, 57 nm on V8). Rows and the SRAM grid keep a halo of
+1 um around every macro, so each band keeps 3.5 um of rows and the central
+channel 14.2 um. The keep-out holds no rows. The static IR drop limit of 2% per rail is shared as
+0.4% inside the tile and 1.6% in the top.
+
+9.3 Test
+--------
 
 Every flop is an ``SDFH`` scan flop after the floorplan. Chains are stitched by
 location after placement, hold at most 400 flops, never mix ``clk`` and
