@@ -38,7 +38,6 @@ proc master_area {master} {
 set utilization 0.54
 set margin      2.16
 set row_height  0.27
-set band        12.0
 
 set own_cells   0
 set own_area    0.0
@@ -71,26 +70,29 @@ set core_area [expr {$cell_area / $utilization}]
 # Outline
 # ----------------------------------------------------------------------------
 # The die is twice as wide as it is tall and the core is inset by a margin on
-# every side: (2h - 2m)(h - 2m) = core area, with h the die height. The spine
-# between the tile rows must hold the SRAM block with a 12 um band of cells
-# above and below it. Where the area alone leaves less, the die grows to fit.
+# every side: (2h - 2m)(h - 2m) = core area, with h the die height. The core
+# height is rounded down to whole row pairs, so that the die stays within the
+# area goal and the utilization does not fall below 54%. The spine left
+# between the tile rows must hold the SRAM block with at least 16 rows above
+# and below it.
 
 set a 2.0
 set b [expr {-6.0 * $margin}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set area_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-set tile_height [expr {[$macro(dbe_tile) getHeight] / double($dbu)}]
-set sram_height [expr {[$macro(fakeram7_64x256) getHeight] / double($dbu)}]
-set spine_minimum [expr {2 * $sram_height + 2 * $row_height + 2 * $band}]
-set fit_height  [expr {2 * $tile_height + $spine_minimum + 2 * $margin}]
-
-# Core height to an even number of rows, so that every row pair is whole
-set height      [expr {max($area_height, $fit_height)}]
-set core_height [expr {2 * $row_height * ceil(($height - 2 * $margin) / (2 * $row_height))}]
+set core_height [expr {2 * $row_height * floor(($area_height - 2 * $margin) / (2 * $row_height) + 1e-9)}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {2 * $die_height}]
 set core_width  [expr {$die_width - 2 * $margin}]
+
+set tile_height [expr {[$macro(dbe_tile) getHeight] / double($dbu)}]
+set sram_height [expr {[$macro(fakeram7_64x256) getHeight] / double($dbu)}]
+set spine       [expr {$core_height - 2 * $tile_height}]
+set band        [expr {($spine - 2 * $sram_height - 2 * $row_height) / 2}]
+if {$band < 16 * $row_height} {
+  error [format "spine of %.3f um leaves %.3f um beside the SRAM block" $spine $band]
+}
 
 puts $report [format "%-30s %10d" "own cells" $own_cells]
 puts $report [format "%-30s %10.1f um2" "own cell area" $own_area]
@@ -99,7 +101,8 @@ puts $report [format "%-30s %10.1f um2" "tiles and SRAMs" $macro_area]
 puts $report [format "%-30s %10.1f um2" "total" $cell_area]
 puts $report [format "%-30s %10.1f um2" "core area at 54%" $core_area]
 puts $report [format "%-30s %10.3f um" "die height from area" $area_height]
-puts $report [format "%-30s %10.3f um" "die height for the spine" $fit_height]
+puts $report [format "%-30s %10.3f um" "spine" $spine]
+puts $report [format "%-30s %10.3f um" "band beside the SRAM block" $band]
 puts $report [format "%-30s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "%-30s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $report [format "%-30s %10.1f%%" "utilization" [expr {100 * $cell_area / ($core_width * $core_height)}]]

@@ -119,12 +119,13 @@ foreach tile $tiles {
 # and C (segment columns 0 to 15) form the west column with their pins facing
 # west, B and D the east column facing east. Even banks are below the odd ones,
 # and the upper row is mirrored so that the address and control pins of each
-# column meet at the block's middle.
+# column meet at the middle of its pin edge. The central channel between the
+# columns holds the advance logic and the clock tree's root.
 
 set middle_x [expr {$array_left + 4 * $column_pitch - $channel / 2}]
 set middle_y [expr {($spine_bottom + $spine_top) / 2}]
 set row_height 0.27
-set gap_x 0.216
+set gap_x 16.2
 set gap_y 0.54
 set west_x   [snap [expr {$middle_x - $gap_x / 2 - $sram_width}] 0.054]
 set east_x   [expr {$west_x + $sram_width + $gap_x}]
@@ -147,6 +148,14 @@ foreach sram $srams {
 
 set block_bottom $lower_y
 set block_top    [expr {$upper_y + $sram_height}]
+
+# The gap between the lower and upper SRAM of a column holds no rows, but the
+# global placer would fill it, so it is blocked. The global placer counts every
+# blockage against each region, so only the gap itself is blocked.
+foreach x [list $west_x $east_x] {
+  odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round(($lower_y + $sram_height) * $dbu)}] \
+    [expr {round(($x + $sram_width) * $dbu)}] [expr {round($upper_y * $dbu)}]
+}
 
 # ----------------------------------------------------------------------------
 # Report

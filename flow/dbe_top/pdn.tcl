@@ -20,17 +20,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 and straps on M5 feed the cells of the spine, the margins
 # and the channels. The M5 pitch leaves a full strap pair in every channel.
-# M8 and M9 form the mesh under the bumps and carry nothing else.
+# M6 to M9 form a mesh over the whole core. Each via stack between two of
+# them lands on a strap of every layer it crosses, because a stack from M5
+# straight to M8 left M6 and M7 pads as tall as the M8 strap, over the M6
+# width limit and short of the V7 enclosure. Vias between straps keep a cut
+# pitch of 0.078 um on V5 to V7 and 0.114 um on V8 to hold the cut spacing.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 3.712 -pitch 8.0  -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0  -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -43,15 +51,15 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
   -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------------
 # Tile grid
 # ----------------------------------------------------------------------------
-# The M8 mesh drops straight onto the tiles' M5 supply pins.
+# The M6 straps of the mesh drop onto the tiles' M5 supply pins.
 
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells dbe_tile -grid_over_pg_pins
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M5 M6} -cut_pitch 0.078
 
 pdngen
 

@@ -25,7 +25,7 @@ top-image:     runs/dbe_top_floorplan.png runs/dbe_top_place.png
 
 # Stage stamps
 $(TOP)/stamps/1_synth.sha: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_VIEWS) flow/dbe_top/config.mk flow/dbe_top/rules.mk flow/common/rules.mk $(TOP_SDC),$(SYNTH_DONT_USE))
+	$(call stamp,$@,$(TOP_RTL) $(TOP_VIEWS) flow/dbe_top/config.mk flow/common/rules.mk $(TOP_SDC),$(SYNTH_DONT_USE))
 $(TOP)/stamps/2_floorplan.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/floorplan.tcl flow/common/scan.tcl $(TOP_COMMON))
 $(TOP)/stamps/3_macros.sha: FORCE
@@ -41,7 +41,7 @@ $(TOP)/stamps/7_scan.sha: FORCE
 $(TOP)/stamps/8_gplace.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/gplace.tcl flow/dbe_top/advance.tcl flow/common/place.tcl $(TOP_SDC) $(TOP_COMMON))
 $(TOP)/stamps/9_dplace.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/dplace.tcl flow/dbe_top/advance.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_SDC) $(TOP_COMMON))
+	$(call stamp,$@,flow/dbe_top/dplace.tcl flow/dbe_top/regions.tcl flow/dbe_top/advance.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_SDC) $(TOP_COMMON))
 
 # Synthesis, with the tile and the SRAM as black boxes
 $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.sha $(TOP_VIEWS) $(KIT)/.done
