@@ -6,7 +6,8 @@
 # The clock tree and the stages after it load SS and FF together, with the
 # tile's views of both corners.
 
-TOP_BACKEND := flow/common/corners.tcl flow/dbe_top/corner_views.tcl flow/dbe_top/advance.tcl flow/dbe_top/balance.tcl
+TOP_BACKEND := flow/common/corners.tcl flow/dbe_top/corner_views.tcl flow/dbe_top/advance.tcl flow/dbe_top/balance.tcl \
+               flow/dbe_top/regions.tcl
 TOP_TILE_GDS ?= $(BUILD)/dbe_tile/final.gds
 
 .PHONY: top-stitch top-cts top-route top-final top-gds top-signoff
@@ -18,7 +19,7 @@ top-gds:    $(TOP)/final.gds
 
 # Stage stamps
 $(TOP)/stamps/10_stitch.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/stitch.tcl flow/common/stitch.tcl flow/common/cell_report.tcl $(TOP_COMMON))
+	$(call stamp,$@,flow/dbe_top/stitch.tcl flow/dbe_top/regions.tcl flow/common/stitch.tcl flow/common/cell_report.tcl $(TOP_COMMON))
 $(TOP)/stamps/11_cts.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/cts.tcl flow/common/stitch.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/12_groute.sha: FORCE

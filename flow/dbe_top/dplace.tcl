@@ -19,10 +19,13 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 source flow/common/place.tcl
+source flow/dbe_top/regions.tcl
 
 hold_advance_budget 889
 
-detailed_placement
+# Repair after global placement puts some buffers over the SRAM block, up to
+# 30 um from a free row, beyond the legalizer's default reach.
+legalize -max_displacement {150 150}
 optimize_mirroring
 
 estimate_parasitics -placement
@@ -36,7 +39,7 @@ repair_timing -setup -repair_tns 100
 repair_timing -recover_power 100
 repair_design
 repair_timing -setup -repair_tns 100
-detailed_placement
+legalize
 
 # Legalizing moves the repair's new cells by up to a few microns, so setup and
 # slews are repaired again where the cells now stand, for at most three rounds
@@ -47,7 +50,7 @@ repair_timing -setup -repair_tns 100
 for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 10
   repair_timing -setup -repair_tns 100 -skip_buffer_removal
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   set worst [sta::worst_slack -max]
   set slews [sta::max_slew_violation_count]

@@ -52,62 +52,100 @@ foreach port [get_ports -filter "direction == input"] {
 }
 
 # ----------------------------------------------------------------------------
-# Stall sources at the spine center
+# Regions
 # ----------------------------------------------------------------------------
-# The input stage (input register, in_valid, expose_q, step_q and take_q)
-# and room_q form the advance. They are kept in a region just south of the
-# SRAM block, at the middle of the spine, so that the advance tree reaches
-# both tile rows, the SRAM controls and the west pins in one cycle. The core
-# reset synchronizer joins them, since its last stage gates s_pix_tready.
-# The pin register with its skid (pin_*) and the two registered terms of
-# its ready (ready_*) stay free, so that the placer may pull them toward the
-# west pins.
+# The input stage (input register, in_valid, expose_q, step_q and take_q),
+# room_q and the core reset synchronizer form the advance, and stand in the
+# SRAM block's central channel within 28 um of the spine center, so that
+# every source is within the reach that the advance budget leaves. The pin
+# register with its skid (pin_*) and the registered terms of its ready
+# (ready_*) stand at the west pins, and the output stage without room_q at
+# the east pins.
 
-set sram_left 1e12
-set sram_right -1e12
+set sram_left   1e12
+set sram_right  -1e12
 set sram_bottom 1e12
+set sram_top    -1e12
+set channel_left  -1e12
+set channel_right 1e12
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set box [$inst getBBox]
     set sram_left   [expr {min($sram_left, [$box xMin])}]
     set sram_right  [expr {max($sram_right, [$box xMax])}]
     set sram_bottom [expr {min($sram_bottom, [$box yMin])}]
+    set sram_top    [expr {max($sram_top, [$box yMax])}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set box [$inst getBBox]
+    if {[$box xMax] < ($sram_left + $sram_right) / 2} {
+      set channel_left [expr {max($channel_left, [$box xMax])}]
+    } else {
+      set channel_right [expr {min($channel_right, [$box xMin])}]
+    }
   }
 }
 set spine_bottom 0
+set spine_top    1e12
+set array_right  0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "dbe_tile" && [$inst getOrient] eq "R0"} {
-    set spine_bottom [expr {max($spine_bottom, [[$inst getBBox] yMax])}]
+  if {[[$inst getMaster] getName] eq "dbe_tile"} {
+    set box [$inst getBBox]
+    set array_right [expr {max($array_right, [$box xMax])}]
+    if {[$inst getOrient] eq "R0"} {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
   }
 }
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set core [$block getCoreArea]
 
-# The region spans the block's width and 20 um more each side. The global
-# placer counts the keep-out's placement blockage against every region, so a
-# region much smaller than the blockage gets a negative density and diverges.
-set gap    [expr {round(1.5 * $dbu)}]
-set reach  [expr {round(20.0 * $dbu)}]
-set region [odb::dbRegion_create $block stall_sources]
-odb::dbBox_create $region [expr {$sram_left - $reach}] [expr {$spine_bottom + $gap}] \
-  [expr {$sram_right + $reach}] [expr {$sram_bottom - $gap}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region stall_sources]
+proc region {name box members} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "region $name: [llength $members] cells"
+  return $group
+}
 
-set members 0
+set gap   [expr {round(1.0 * $dbu)}]
+set reach [expr {round(28.0 * $dbu)}]
+set width [expr {round(30.0 * $dbu)}]
+set stall {}
+set west {}
+set east {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {([string match u_stream_in.* $name] && ![string match u_stream_in.ready_* $name] &&
-       ![string match u_stream_in.pin_* $name]) ||
-      [string match u_output.room_q* $name] || [string match u_core_reset.* $name]} {
-    $group addInst $inst
-    incr members
+  if {[string match u_stream_in.ready_* $name] || [string match u_stream_in.pin_* $name]} {
+    lappend west $inst
+  } elseif {[string match u_stream_in.* $name] || [string match u_output.room_q* $name] ||
+            [string match u_core_reset.* $name]} {
+    lappend stall $inst
+  } elseif {[string match u_output.* $name]} {
+    lappend east $inst
   }
 }
+set group [region stall_sources [list [expr {$channel_left + $gap}] [expr {$spine_middle - $reach}] \
+  [expr {$channel_right - $gap}] [expr {$spine_middle + $reach}]] $stall]
+region input_stage [list [$core xMin] [expr {$spine_bottom + $gap}] \
+  [expr {[$core xMin] + $width}] [expr {$spine_top - $gap}]] $west
+region output_stage [list [expr {$array_right - $width}] [expr {$spine_bottom + $gap}] \
+  [$core xMax] [expr {$spine_top - $gap}]] $east
+
 foreach source {in_valid expose_q room_q} {
   if {[llength [lsearch -all -glob [lmap inst [$group getInsts] {$inst getName}] *.${source}*]] != 1} {
     error "stall source $source not found once in the region"
   }
 }
-puts "stall source region: $members cells"
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -127,6 +165,56 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # affords. The legalizer is given no padding: with the keep-out's blockage it
 # stops in checkPadding (signal 11).
 global_placement -timing_driven -density 0.60 -pad_left 2 -pad_right 2
+
+# ----------------------------------------------------------------------------
+# SRAM output buffers
+# ----------------------------------------------------------------------------
+# The SRAM's outputs are weak, and in the first routed tops the nets from
+# them to the window logic broke the slew limit on their detours (392 ps at
+# FF against 320). Each rd_out pin drives one buffer placed 11 to 14 um out
+# from the pin edge, beyond the rows cleared for pin escape, level with its
+# pin.
+
+# insert_buffer would legalize each buffer among unlegalized cells, so they
+# are made in the database and legalized with the rest.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set clock_pin [[$inst findITerm clk] getBBox]
+  set west_edge [expr {[$clock_pin xMin] - [$box xMin] < [$box xMax] - [$clock_pin xMax]}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set offset [expr {11.0 + ($buffered % 4) * 1.0}]
+    if {$west_edge} {
+      set x [expr {[$box xMin] / double($dbu) - $offset}]
+    } else {
+      set x [expr {[$box xMax] / double($dbu) + $offset}]
+    }
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set net [$iterm getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    set buffer [odb::dbInst_create $block $buffer_master sram_out_buffer_$buffered]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block sram_out_$buffered]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    incr buffered
+  }
+}
+puts "$buffered SRAM outputs buffered"
+global_connect
 
 estimate_parasitics -placement
 repair_design
