@@ -30,11 +30,13 @@ sdc  = ["constraints/dbe_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The workload loads the tables with a fast ring clock, then runs its traffic
-# with ring_clk at its own period from the time that it prints.
+# The bench's own workload run loads the tables with a fast ring clock. The
+# power run keeps ring_clk at its 10 ns period from the start, and counts the
+# activity of the traffic from the time that the run prints.
 
 [power]
-from_ns = "workload_start_ns"
+workload = "test=workload,seed=1 +ring_period_ns=10.0"
+from_ns  = "workload_start_ns"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -925,8 +925,8 @@ module dbe_top_tb;
     real   rate;
     count_throughput = 1;
 
-    // The tables are loaded with a fast ring clock. The traffic that gives
-    // the activity for power runs with the ring clock at its own period.
+    // The traffic that gives the activity for power runs with the ring clock
+    // at its own period, and so does the loading under +ring_period_ns=10.
     ring_period = 10.0;
     $display("FIGURE workload_start_ns %0.3f", $realtime);
     for (int k = 0; k < 3; k++) begin
@@ -1854,7 +1854,12 @@ module dbe_top_tb;
     clk_low     = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     clk_high    = clk_period - clk_low;
     ring_period = 0.7;
-    clocks_on   = 1'b1;
+
+    // The power workload runs ring_clk at its own period from the start, so
+    // the table loading takes about 60 us more and the watchdog is widened.
+    if ($value$plusargs("ring_period_ns=%f", ring_period))
+      cycle_limit += longint'($ceil(7000.0 * ring_period / clk_period));
+    clocks_on = 1'b1;
     $display("RUN %s, clk %0.3f ns", test, clk_period);
 
     // Both resets, then the tables at a fast ring clock
