@@ -166,14 +166,15 @@ module dbe_top_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LATE   = 2;
 
-  int bubble_pct;
-  int ready_mode;
-  int ready_pct;
-  bit expose_random;
-  int expose_pct;
-  int gap_left;
-  bit hold_valid;
-  bit withdraw;
+  int     bubble_pct;
+  int     ready_mode;
+  int     ready_pct;
+  longint ready_low_from;
+  bit     expose_random;
+  int     expose_pct;
+  int     gap_left;
+  bit     hold_valid;
+  bit     withdraw;
 
   // Core reset, sequenced by the clock process
   int reset_request;
@@ -201,6 +202,7 @@ module dbe_top_tb;
   int     latency_max;
   bit     latency_exact;
   bit     framing_expected;
+  longint framing_cycle;
   bit     strict_prefix;
 
   // Saturation boundaries
@@ -418,13 +420,14 @@ module dbe_top_tb;
 
     // Framing error
     framing_expected = 1;
+    framing_cycle    = cycle;
     open_swath.end_early(0);
     if (strict_prefix) begin
-      // Without stalls every beat made more than 17 cycles before the error
-      // has left, and none of the last eight can have reached the output
-      // register by the time the misframed beat is in the input register.
-      open_swath.min_out = (open_swath.max_out > 18) ? open_swath.max_out - 18 : 0;
-      open_swath.max_out = (open_swath.max_out > 8) ? open_swath.max_out - 8 : 0;
+      // The beats of the last nine advances, in the registers of edges 2 to
+      // 10, are dropped and every earlier one is delivered, whatever the
+      // output register and its skid hold at the time.
+      open_swath.max_out = (open_swath.max_out > 9) ? open_swath.max_out - 9 : 0;
+      open_swath.min_out = open_swath.max_out;
     end
     open_swath = null;
     if (user[0] && !last && !user[1])
@@ -481,6 +484,8 @@ module dbe_top_tb;
         if (reset_low_edges >= 4)
           fail($sformatf("s_pix transfer %0d edges after rst_n fell", reset_low_edges));
       end else begin
+        if (reset_high_edges < 4)
+          fail($sformatf("s_pix transfer at edge %0d after rst_n rose, before the fourth", reset_high_edges));
         if (first_after_reset < 0)
           first_after_reset = reset_high_edges;
         take_input(s_pix_tdata, s_pix_tlast, s_pix_tuser);
@@ -569,7 +574,8 @@ module dbe_top_tb;
 
     // Formatter
     case (ready_mode)
-      READY_HIGH:   m_dose_tready <= 1'b1;
+      READY_HIGH:   m_dose_tready <= !(ready_low_from >= 0 && cycle >= ready_low_from &&
+                                       cycle <= ready_low_from + 1);
       READY_RANDOM: m_dose_tready <= $urandom_range(99) < ready_pct;
       default: begin
         // Raised only once valid is seen, and dropped after every transfer
@@ -1410,6 +1416,21 @@ module dbe_top_tb;
     ring_idle(8);
     check_status("after a no-operation update during an open transfer", 0, 0);
 
+    // A clear status during an open transfer is refused like any other
+    // update, so it sets update_refused rather than clearing it
+    ring_period = 0.02;
+    ring_idle(4);
+    bias_first = other_bias(0, 4, 3);
+    ring_send(cmd_table(0, 4, 3, bias_first), word);
+    reference.set_entry(0, 4, 3, bias_first);
+    ring_send(CMD_CLEAR, status_word);
+    ring_period = 10.0;
+    ring_idle(8);
+    check_status("after a clear status during an open transfer", 0, 1);
+    ring_write(CMD_CLEAR);
+    ring_idle(10);
+    check_status("after clear status", 0, 0);
+
     // Bins of BINS or more write no entry
     ring_write(cmd_table(1, 7, 2, 31));
     ring_write(cmd_table(2, 3, 8, -32));
@@ -1631,6 +1652,53 @@ module dbe_top_tb;
     end
     note("both resets together mid-traffic with an update open");
 
+    // Shifts from the first ring_clk edge after ring_rst_n rises. The first
+    // three edges still find the ring logic in reset, so the three low bits
+    // of the word are lost. Shifted from the fourth edge, the word is whole.
+    ring_period = 10.0;
+    ring_idle(4);
+    for (int late = 0; late < 2; late++) begin
+      int        w;
+      bit [5:0]  sent;
+      bit [5:0]  kept;
+      bit [23:0] word;
+
+      w    = 2 + 2 * late;
+      sent = 6'(other_bias(3, w, 5)) | 6'b000101;
+      kept = late ? sent : (sent & 6'b111000);
+      if (int'($signed(kept)) == reference.entry_new[3][w][5]) begin
+        sent ^= 6'b100000;
+        kept ^= 6'b100000;
+      end
+      if (!reference.write_entry(3, w, 5, int'($signed(kept)), -1))
+        fail("bench: two open writes to one entry");
+      word = cmd_table(3, w, 5, int'($signed(sent)));
+
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (4) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      if (late)
+        repeat (3) @(negedge ring_clk);
+      for (int k = 0; k < 24; k++) begin
+        if (k > 0)
+          @(negedge ring_clk);
+        ring_shift = 1'b1;
+        ring_sdi   = word[k];
+      end
+      @(negedge ring_clk);
+      ring_shift  = 1'b0;
+      ring_update = 1'b1;
+      ring_sdi    = 1'b0;
+      @(posedge ring_clk);
+      update_cycle = cycle;
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      reference.entry_due_at(3, w, 5, update_cycle + settle_cycles());
+      ring_idle(30);
+    end
+    note("a word shifted from the first ring_clk edge after ring_rst_n rose lost its three low bits, one shifted from the fourth arrived whole");
+
     // Every entry read back through the doses
     bin_swath(16, lines);
     queue_swath(lines, 0);
@@ -1672,6 +1740,101 @@ module dbe_top_tb;
     queue_swath(next, 0);
   endfunction
 
+  // Turns pix_q[index] into a misframed beat by its tlast. Called between
+  // clk edges while beats are transferred one a cycle, it returns the edge
+  // at which that beat will be transferred.
+  function automatic longint misframe_ahead(int index);
+    pix_q[index].last = !pix_q[index].last;
+    return cycle + 2 + index;
+  endfunction
+
+  // A swath of ten lines runs until it has given the beats asked for
+  task automatic start_error_swath(int beats);
+    line_t lines [$];
+    line_t next  [$];
+    random_swath(10, 10, lines);
+    random_swath(2, 10, next);
+    queue_swath(lines, 0);
+    queue_swath(next, 0);
+    while (open_swath == null || open_swath.beats < beats)
+      @(negedge clk);
+    framing_expected = 0;
+  endtask
+
+  // The formatter holds ready low for the two edges after the misframed beat
+  // is transferred, so that the output register and its skid both hold a
+  // beat when the error drops the pipeline. Both must still be delivered.
+  task automatic run_skid_error();
+    longint edge_due;
+    start_error_swath(9 * SEGMENTS + 20);
+    edge_due       = misframe_ahead(6);
+    ready_low_from = edge_due;
+    wait_done(8000);
+    ready_low_from = -1;
+    if (!framing_expected || framing_cycle != edge_due)
+      fail($sformatf("bench: the misframed beat came at edge %0d, expected %0d", framing_cycle, edge_due));
+    check_status("after an error with the skid full", 1, 0);
+    ring_write(CMD_CLEAR);
+    ring_idle(10);
+    note("an error with the output register and skid full delivered both beats");
+  endtask
+
+  // A clear status lands at the edge at which the error is set (C + 3, with
+  // the misframed beat transferred two edges earlier), one edge after it and
+  // one edge before it. An error and a clear at one edge leave the error set.
+  task automatic run_clear_meets_error();
+    ring_period = 5.0;
+    ring_locked = 1;
+    ring_idle(4);
+    for (int offset = -1; offset <= 1; offset++) begin
+      longint predicted;
+      longint edge_due;
+      bit     kept;
+      string  place;
+
+      // About 150 beats pass while the command is shifted in
+      start_error_swath(6 * SEGMENTS);
+      for (int k = 0; k < 24; k++) begin
+        @(negedge ring_clk);
+        ring_shift  = 1'b1;
+        ring_update = 1'b0;
+        ring_sdi    = CMD_CLEAR[k];
+      end
+      @(negedge ring_clk);
+      ring_shift  = 1'b0;
+      ring_update = 1'b1;
+      ring_sdi    = 1'b0;
+      @(negedge clk);
+      predicted = ring_rise_cycle + ring_step;
+      edge_due  = misframe_ahead(int'(predicted + offset - cycle));
+      @(posedge ring_clk);
+      update_cycle = cycle;
+      if (update_cycle != predicted)
+        fail($sformatf("bench: ring update after clk edge %0d, expected %0d", update_cycle, predicted));
+      ring_close_locked();
+      wait_done(8000);
+      if (!framing_expected || framing_cycle != edge_due)
+        fail($sformatf("bench: the misframed beat came at edge %0d, expected %0d", framing_cycle, edge_due));
+
+      kept = offset >= 0;
+      ring_locked = 0;
+      if (offset < 0)
+        place = "one edge after";
+      else if (offset == 0)
+        place = "at the same edge as";
+      else
+        place = "one edge before";
+      check_status({"with the clear ", place, " the error"}, kept, 0);
+      ring_write(CMD_CLEAR);
+      ring_idle(10);
+      ring_locked = 1;
+      ring_idle(4);
+    end
+    ring_locked = 0;
+    ring_period = 10.0;
+    note("a clear status and a framing error at one edge left the error set");
+  endtask
+
   task automatic run_framing();
     line_t lines [$];
     line_t next  [$];
@@ -1695,6 +1858,9 @@ module dbe_top_tb;
       check_status("after clear status", 0, 0);
       note($sformatf("%s: swath aborted, its doses a prefix without tuser[1], next swath right", names[kind]));
     end
+
+    run_skid_error();
+    run_clear_meets_error();
 
     // An error while beats of an earlier swath are in the pipeline
     random_swath(3, 10, lines);
@@ -1795,6 +1961,7 @@ module dbe_top_tb;
     bubble_pct        = 0;
     ready_mode        = READY_HIGH;
     ready_pct         = 100;
+    ready_low_from    = -1;
     expose_random     = 0;
     expose_pct        = 100;
     gap_left          = -1;
@@ -1821,6 +1988,7 @@ module dbe_top_tb;
     latency_max       = 0;
     latency_exact     = 0;
     framing_expected  = 0;
+    framing_cycle     = -1;
     strict_prefix     = 0;
     saturation_watch  = 0;
     foreach (saturation_seen[v, enables, k]) begin
