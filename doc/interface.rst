@@ -128,20 +128,20 @@ or one later after metastability).
 
 .. table:: Transfer timing
 
-   ==============================================  ===========  =========
-   Event                                           Clock        Edge
-   ==============================================  ===========  =========
-   update register loaded, request rises           ``ring_clk`` U
-   word applied, acknowledge rises                 ``clk``      C+2
-   configuration register loaded                   ``clk``      C+2
-   ``tbl_write`` high, framing error cleared       ``clk``      C+3
-   configuration copy in every tile loaded         ``clk``      C+3
-   first dose register using a new configuration   ``clk``      C+4
-   table entry changes in every tile               ``clk``      C+5
-   request falls                                   ``ring_clk`` U+3
-   transfer closed                                 ``ring_clk`` U+5
-   first update that is not refused                ``ring_clk`` U+6
-   ==============================================  ===========  =========
+   ==============================================  ============  =========
+   Event                                           Clock         Edge
+   ==============================================  ============  =========
+   update register loaded, request rises           ``ring_clk``  U
+   word applied, acknowledge rises                 ``clk``       C+2
+   configuration register loaded                   ``clk``       C+2
+   ``tbl_write`` high, framing error cleared       ``clk``       C+3
+   configuration copy in every tile loaded         ``clk``       C+3
+   first dose register using a new configuration   ``clk``       C+4
+   table entry changes in every tile               ``clk``       C+5
+   request falls                                   ``ring_clk``  U+3
+   transfer closed                                 ``ring_clk``  U+5
+   first update that is not refused                ``ring_clk``  U+6
+   ==============================================  ============  =========
 
 These counts hold while four ``clk`` periods and the 889 ps crossing bound fit
 in one ``ring_clk`` period. One command per 30 ``ring_clk`` cycles (24 shifts,
@@ -174,29 +174,104 @@ word shifted out after update n+1.
 4. Where requests meet
 ======================
 
-The outcome of every case in which two requests meet on one resource is given
-below.
+The table below gives the outcome of every case in which two requests meet
+on one register, entry or handshake, and the bench run or assertion that
+covers it. Bench runs are named by their ``+test=`` argument. Edges C and U
+are those of section 3.3, and T is the number of well-framed beats of a
+swath before its framing error.
 
-.. table:: Concurrent requests
+.. list-table:: Concurrent requests
+   :header-rows: 1
+   :widths: 30 46 24
 
-   =============================================  ==========================================================
-   Case                                           Outcome
-   =============================================  ==========================================================
-   table entry written while a lookup reads it    the lookup registered at the write edge sees the old
-                                                  value, later ones the new value
-   configuration written during traffic           each pixel uses the whole old or whole new register
-   update while a transfer is open                refused, ``update_refused`` set, nothing applied
-   ``ring_update`` and ``ring_shift`` together    the update acts, the shift does not
-   core reset during an open transfer             the core reapplies the held word after the reset
-   ring reset during an open transfer             ``req`` falls, the transfer stays open until ``ack``
-                                                  falls, the update register keeps its word
-   ring reset in any phase, core in reset         no cleared or partial word is ever applied; the
-                                                  held word is applied at most once, and not at all
-                                                  if the core is still in reset when the request falls
-   swath start held during a flush                taken at the next segment 0, blank beats go on
-   framing error with a beat in the skid          the output register and skid beats are delivered
-   ``expose_en`` low with a beat on ``m_dose``    the beat stays valid until taken
-   =============================================  ==========================================================
+   * - Case
+     - Outcome
+     - Covered by
+   * - Table entry written at the edge at which a lookup of that entry is
+       registered
+     - The entry changes at C+5. The lookup registered at C+5 sees the old
+       value and every later one the new value, in all 16 tiles. A pixel
+       never sees part of an entry.
+     - ``ring`` (one write to every row of every table, at a known edge)
+   * - Configuration written during traffic
+     - The tiles' copy loads at C+3, and every dose register that loads from
+       C+4 on uses the new register. Each pixel uses the whole old or the
+       whole new register.
+     - ``ring`` (two writes at a known edge, writes at random edges)
+   * - ``ring_update`` while a transfer is open
+     - Refused: nothing is applied and ``update_refused`` is set. A
+       no-operation update is neither started nor refused.
+     - ``ring``
+   * - Clear status while a transfer is open
+     - Refused like any other update, so ``update_refused`` is set and
+       ``framing_error`` is kept.
+     - ``ring``
+   * - Clear status applied at the edge at which a framing error is set
+     - The error is kept. A clear that lands one edge later clears it.
+     - ``framing`` (clear one edge before, at and after the error)
+   * - ``ring_update`` and ``ring_shift`` together
+     - The update acts and the ring register loads the status word. Nothing
+       is shifted.
+     - ``ring``
+   * - Status captured at an update
+     - The word as it was before that update, so the refusal of update n
+       first shows in the word shifted out after update n+1.
+     - ``ring``
+   * - Swath start arriving during a flush
+     - Held in the input register until the segment counter is at 0, while
+       blank beats complete the line. It is then taken as segment 0.
+     - ``flush``
+   * - Swath start while the earlier swath still owes doses
+     - No blank beat is issued once the new swath's first beat is taken. The
+       new swath's beats push the owed doses out, and a pause in its input
+       stalls the engine.
+     - ``flush``, ``latency``
+   * - Misframed beat that carries ``tuser[0]``
+     - The open swath is aborted and the beat starts the next swath.
+     - ``framing``
+   * - Framing error while the output register and its skid hold beats
+     - Both beats are delivered. The beats of the last nine advances are
+       dropped, so exactly max(0, T - 9 - 1,024) dose beats of the swath
+       leave.
+     - ``framing`` (ready low for the two edges after the misframed beat)
+   * - ``expose_en`` low, or ``m_dose_tready`` low, with a beat on ``m_dose``
+     - The beat, its data and its markers are held until it is taken.
+     - ``stalls``, ``dose_held`` assertion
+   * - Write-back of segment s and read for segment s+1 at one advance
+     - They always use different SRAMs (specification, section 5.7). An SRAM
+       is accessed at most once a cycle, and its read data is held through a
+       stall.
+     - every run, ``stalls``
+   * - Core reset during traffic
+     - ``s_pix_tready`` and ``m_dose_tvalid`` are low from the third edge
+       after ``rst_n`` falls until the reset ends. Beats are then discarded
+       until the next ``tuser[0]``. The first beat after the reset is transferred at the
+       fourth edge after ``rst_n`` rises, and not before.
+     - ``core_reset`` (mid-line, mid-traffic, during a flush), and a check
+       in every run
+   * - Core reset during an open transfer
+     - The core drops its acknowledge. The held word is applied once more
+       after the reset, which changes nothing.
+     - ``core_reset``
+   * - Ring reset during an open transfer
+     - ``req`` falls. The transfer stays open, and updates are refused, until
+       ``ack`` has fallen. The update register keeps its word.
+     - ``ring_reset``
+   * - Ring reset in any phase of a transfer, core in reset
+     - No cleared or partial word is ever applied. The held word is applied
+       at most once, and not at all if the core is still in reset when the
+       request falls.
+     - ``ring_reset`` (reset in each ring cycle of a transfer, ``rst_n`` low
+       and high)
+   * - Ring access in the first cycles after ``ring_rst_n`` rises
+     - ``ring_shift`` and ``ring_update`` have no effect up to the third
+       ``ring_clk`` edge after ``ring_rst_n`` rises. The fourth edge is the
+       first that acts.
+     - ``ring_reset`` (a word shifted from the first edge and one from the
+       fourth)
+   * - Both resets together during traffic, with an update open
+     - As for each reset alone.
+     - ``ring_reset``
 
 5. Tile ports
 =============
