@@ -51,10 +51,12 @@ The table gives each target of the specification against the measured result.
 Timing figures of the top rest on the SRAM's typical-only Liberty view (with a
 10% derate) and on abstract tile views, so they are estimates.
 
-Mutants: every tile mutant drawn by the sign-off command is caught. At the top
-one survives, an inverted SRAM clock, which no zero-delay simulation can show
-because every SRAM input is held from one rising edge to the next. Coverage is
-100% of lines and branches.
+Mutants: every mutant drawn by the sign-off command is caught, at the top 30
+of 30 and 20 of 20 in control logic. An inverted SRAM clock gives the same
+doses in zero-delay simulation, because every SRAM input is held from one
+rising edge to the next, so the SRAM model fails a run when an input changes
+away from its clock pin's rising edge. Coverage is 100% of lines and
+branches.
 
 ## Outline and RTL freeze
 
