@@ -7,7 +7,7 @@ source flow/common/cell_report.tcl
 source flow/dbe_top/advance.tcl
 
 set dir $::env(TOP_DIR)
-read_db $dir/13_droute.odb
+read_db $dir/14_eco.odb
 source flow/dbe_top/corner_views.tcl
 
 # ----------------------------------------------------------------------------
@@ -25,19 +25,14 @@ global_connect
 check_placement -verbose
 
 # Net names
-# The tree step names each tile pin's buffer and its output net alike
-# (clk_tile_K), and Yosys then refuses the final netlist (a cell named like a
-# signal). Such nets take a suffix.
+# Yosys refuses a netlist in which a cell is named like a signal, so every
+# buffer that the flow adds takes a name of its own.
 set block [ord::get_db_block]
-set renamed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "net [$net getName] is named like a cell"
   }
 }
-puts "$renamed nets renamed apart from their drivers"
 
 # Extraction drops the router's patches, so the database and DEF are
 # written first.

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_top_constraints
 set_dont_use $dont_use_cells
 source flow/common/place.tcl
+source flow/dbe_top/regions.tcl
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
@@ -30,10 +31,11 @@ global_route -congestion_iterations 30 -verbose \
 # ----------------------------------------------------------------------------
 # Branches on routed wires
 # ----------------------------------------------------------------------------
-# The branches were balanced on placement estimates. On routed wires the
-# first route of this top spread their arrivals from 103 to 155 ps at SS and
-# clocked the output register 86 ps ahead of the mean, so they are balanced
-# again here, with each round's new buffers routed before it is timed.
+# The branches and the two subtrees were balanced on placement estimates. On
+# routed wires the first route of this top spread their arrivals from 103 to
+# 155 ps at SS and clocked the output register 86 ps ahead of the mean, so
+# they are balanced again here, with each round's new buffers routed before
+# it is timed.
 
 estimate_parasitics -global_routing
 report_hierarchy_skew $dir/reports/12_groute_skew_before_balance.rpt
@@ -41,14 +43,17 @@ report_hierarchy_skew $dir/reports/12_groute_skew_before_balance.rpt
 # insert_buffer legalizes each new buffer, and without a legalizer set up in
 # the session it stops on a division by zero (signal 8 in pointOffMacro). The
 # placement is legal, so this moves nothing.
-detailed_placement
+legalize
 global_route -start_incremental
-balance_branches groute {
+set update {
   global_route -end_incremental
   global_route -start_incremental
   estimate_parasitics -global_routing
 }
-detailed_placement -max_displacement {150 150}
+set target [balance_branches groute $update]
+balance_branches groute_leaves $update leaves $target
+align_subtrees groute $update
+legalize -max_displacement {150 150}
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -63,7 +68,7 @@ report_corners $dir/reports/12_groute_before_repair.rpt
 
 repair_design
 global_route -start_incremental
-detailed_placement -max_displacement {150 150}
+legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_design.rpt
 
 # The timing repair keeps every buffer, since removing one can lengthen a
@@ -72,13 +77,13 @@ global_route -end_incremental -congestion_report_file $dir/reports/12_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
-detailed_placement -max_displacement {150 150}
+legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_timing.rpt
 
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 global_route -start_incremental
-detailed_placement -max_displacement {150 150}
+legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_final.rpt
 check_placement -verbose
 

@@ -5,6 +5,7 @@
 source flow/common/kit.tcl
 source flow/common/cell_report.tcl
 source flow/common/stitch.tcl
+source flow/dbe_top/regions.tcl
 
 set dir $::env(TOP_DIR)
 read_db $dir/9_dplace.odb
@@ -215,7 +216,7 @@ foreach inst [$block getInsts] {
 # Legal placement of the port cells
 # ----------------------------------------------------------------------------
 
-detailed_placement
+legalize
 check_placement -verbose
 report_cells $dir/reports/10_stitch_cells.rpt
 write_db $dir/10_stitch.odb
