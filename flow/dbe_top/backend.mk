@@ -24,7 +24,7 @@ $(TOP)/stamps/10_stitch.sha: FORCE
 $(TOP)/stamps/11_cts.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/cts.tcl flow/common/stitch.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/12_groute.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/groute.tcl flow/common/place.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
+	$(call stamp,$@,flow/dbe_top/groute.tcl flow/common/stitch.tcl flow/common/place.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/13_droute.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/droute.tcl flow/common/kit.tcl)
 $(TOP)/stamps/14_eco.sha: FORCE

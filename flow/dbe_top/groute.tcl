@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/corners.tcl
+source flow/common/stitch.tcl
 source flow/dbe_top/advance.tcl
 source flow/dbe_top/balance.tcl
 
