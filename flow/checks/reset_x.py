@@ -6,26 +6,10 @@
 import argparse
 import os
 import pathlib
-import subprocess
-import sys
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
-TIME_LIMIT = 300
+from tool_run import ROOT, Check
 
-
-def fail(message):
-    print(f"reset_x: FAIL: {message}")
-    sys.exit(1)
-
-
-def run(command, log):
-    print("reset_x: " + " ".join(str(word) for word in command) + f" > {log}")
-    with open(log, "w") as output:
-        try:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
-        except subprocess.TimeoutExpired:
-            fail(f"{command[0]} ran past {TIME_LIMIT} s, see {log}")
-    return result.returncode, pathlib.Path(log).read_text()
+CHECK = Check("reset_x", time_limit=300)
 
 
 def main():
@@ -40,7 +24,7 @@ def main():
     tile_files = sorted(args.rtl.glob("dbe_tile*.sv"))
     top_files = sorted(set(args.rtl.glob("*.sv")) - set(tile_files) - {package})
     if not package.exists() or not tile_files or not top_files:
-        fail(f"RTL incomplete in {args.rtl}")
+        CHECK.fail(f"RTL incomplete in {args.rtl}")
 
     # Tile RTL as plain Verilog
     # Icarus 13 reads neither the tile's unpacked array parameters nor its
@@ -56,26 +40,26 @@ def main():
         "proc\n"
         "opt_clean\n"
         f"write_verilog -noattr {tile}\n")
-    code, _ = run(["yosys", "-s", script], args.work / "yosys.log")
+    code, _ = CHECK.run(["yosys", "-s", script], args.work / "yosys.log")
     if code != 0 or not tile.exists():
-        fail(f"Yosys could not elaborate the tile, see {args.work}/yosys.log")
+        CHECK.fail(f"Yosys could not elaborate the tile, see {args.work}/yosys.log")
 
     # Top RTL as written
     simulation = args.work / "reset_x.vvp"
-    code, text = run(["iverilog", "-g2012", "-s", "reset_x_tb", "-o", simulation,
-                      package, *top_files, tile, "tb/fakeram7_64x256.sv",
-                      "tests/cases/icg_model.sv", "tests/cases/reset_x_tb.sv"], args.work / "compile.log")
+    code, text = CHECK.run(["iverilog", "-g2012", "-s", "reset_x_tb", "-o", simulation,
+                            package, *top_files, tile, "tb/fakeram7_64x256.sv",
+                            "tests/cases/icg_model.sv", "tests/cases/reset_x_tb.sv"], args.work / "compile.log")
     if code != 0:
         print(text[-3000:])
-        fail(f"iverilog exited with {code}, see {args.work}/compile.log")
+        CHECK.fail(f"iverilog exited with {code}, see {args.work}/compile.log")
 
-    code, text = run(["vvp", "-n", simulation], args.work / "simulation.log")
+    code, text = CHECK.run(["vvp", "-n", simulation], args.work / "simulation.log")
     print("\n".join(line for line in text.splitlines() if line.startswith("reset_x:")))
     if "reset_x: PASS" in text and code == 0:
         return
     if "reset_x: FAIL" in text:
-        fail("unknown control output after reset, see above")
-    fail(f"the simulation gave no verdict (exit {code}), see {args.work}/simulation.log")
+        CHECK.fail("unknown control output after reset, see above")
+    CHECK.fail(f"the simulation gave no verdict (exit {code}), see {args.work}/simulation.log")
 
 
 if __name__ == "__main__":

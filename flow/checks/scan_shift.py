@@ -7,37 +7,18 @@ import argparse
 import os
 import pathlib
 import re
-import subprocess
-import sys
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
+from tool_run import ROOT, Check
+
 BUILD = pathlib.Path("build")
 CELLS = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 LIMIT = 400
-TIME_LIMIT = 900
 
 # Shift cycles and compared bits a pass. The top's pass is the slow one, so
 # it shifts just past the longest chain that the specification allows.
 CYCLES = {"dbe_tile": (1000, 64), "dbe_top": (480, 48)}
 
-
-def fail(message):
-    print(f"scan_shift: FAIL: {message}")
-    sys.exit(1)
-
-
-def run(command, log):
-    print("scan_shift: " + " ".join(str(word) for word in command) + f" > {log}")
-    with open(log, "w") as output:
-        try:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
-        except subprocess.TimeoutExpired:
-            fail(f"{command[0]} ran past {TIME_LIMIT} s, see {log}")
-    text = pathlib.Path(log).read_text()
-    if result.returncode != 0:
-        print(text[-3000:])
-        fail(f"{command[0]} exited with {result.returncode}, see {log}")
-    return text
+CHECK = Check("scan_shift", time_limit=900)
 
 
 # Final database, else the latest stage of the level
@@ -48,7 +29,7 @@ def latest_database(level):
     staged = [(int(path.name.split("_")[0]), path) for path in folder.glob("*_*.odb")
               if re.match(r"\d+_\w+\.odb$", path.name)]
     if not staged:
-        fail(f"no database in {folder}")
+        CHECK.fail(f"no database in {folder}")
     return max(staged)[1]
 
 
@@ -76,13 +57,14 @@ write_verilog {netlist}
 
 def write_netlist(odb, netlist, work):
     if not odb.exists():
-        fail(f"database {odb} not found")
+        CHECK.fail(f"database {odb} not found")
     script = work / f"{netlist.stem}.tcl"
     script.write_text(WRITE_NETLIST.format(odb=odb.resolve(), netlist=netlist.resolve()))
-    text = run(["openroad", "-no_init", "-no_splash", "-exit", script], work / f"{netlist.stem}_netlist.log")
+    text = CHECK.run_passing(["openroad", "-no_init", "-no_splash", "-exit", script],
+                             work / f"{netlist.stem}_netlist.log")
     renamed = re.search(r"renamed (\d+) instances", text)
     if not renamed or not netlist.exists():
-        fail(f"no netlist written from {odb}")
+        CHECK.fail(f"no netlist written from {odb}")
     print(f"scan_shift: {netlist.name} from {odb}, {renamed.group(1)} instances renamed")
     return netlist.read_text()
 
@@ -106,13 +88,13 @@ def cell_models(masters, work):
         for match in re.finditer(r"^module\s+(\w+).*?^endmodule", text, re.S | re.M):
             bodies.setdefault(match.group(1), match.group(0))
     if not bodies:
-        fail(f"no cell models in {CELLS}")
+        CHECK.fail(f"no cell models in {CELLS}")
 
     models = ["`timescale 1ns/10ps"] + list(primitives.values())
     for master in sorted(masters):
         name = re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_R", master)
         if name not in bodies:
-            fail(f"no model of {master} in {CELLS}")
+            CHECK.fail(f"no model of {master} in {CELLS}")
         body = bodies[name].replace(name, master)
         body = re.sub(r"\t// Timing\n.*?endspecify\n", "", body, flags=re.S)
         body = re.sub(r"\bdelayed_(\w+)", r"\1", body)
@@ -168,20 +150,20 @@ def main():
         print(f"scan_shift: {tiles} tiles in the top")
     ports = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in;", netlist if top else tile, re.M)
     if not ports:
-        fail("no scan_in port in the netlist")
+        CHECK.fail("no scan_in port in the netlist")
     chains = int(ports.group(1)) + 1
 
     # Compile and run
     cycles, compare = CYCLES[args.level]
     models = cell_models(masters, work)
     simulation = work / "scan_shift.vvp"
-    run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", simulation,
-         *(["-DSCAN_TOP"] if top else []),
-         "-P", f"scan_shift_tb.CYCLES={cycles}", "-P", f"scan_shift_tb.COMPARE={compare}",
-         models, *sources, "tests/cases/scan_shift_tb.sv"], work / "compile.log")
-    output = run(["vvp", "-n", simulation], work / "simulation.log")
+    CHECK.run_passing(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", simulation,
+                       *(["-DSCAN_TOP"] if top else []),
+                       "-P", f"scan_shift_tb.CYCLES={cycles}", "-P", f"scan_shift_tb.COMPARE={compare}",
+                       models, *sources, "tests/cases/scan_shift_tb.sv"], work / "compile.log")
+    output = CHECK.run_passing(["vvp", "-n", simulation], work / "simulation.log")
     if "scan_shift: done" not in output:
-        fail(f"the simulation did not finish, see {work}/simulation.log")
+        CHECK.fail(f"the simulation did not finish, see {work}/simulation.log")
 
     # Passes of each chain
     passes = {}
@@ -190,7 +172,7 @@ def main():
         if match:
             passes.setdefault(int(match.group(2)), {})[match.group(1)] = match.group(3).split()
     if sorted(passes) != list(range(chains)):
-        fail(f"the simulation reported {len(passes)} of {chains} chains")
+        CHECK.fail(f"the simulation reported {len(passes)} of {chains} chains")
 
     # ========================================================================
     # Verdicts
@@ -239,7 +221,7 @@ def main():
     if not failures and total != flops:
         failures.append(f"{flops - total} flops on no whole chain")
     if failures:
-        fail(", ".join(failures))
+        CHECK.fail(", ".join(failures))
     print("scan_shift: PASS")
 
 
