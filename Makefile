@@ -71,7 +71,7 @@ $(TILE)/stamps/9_groute.sha: FORCE
 $(TILE)/stamps/10_droute.sha: FORCE
 	$(call stamp,$@,flow/dbe_tile/droute.tcl $(TILE_COMMON))
 $(TILE)/stamps/final.sha: FORCE
-	$(call stamp,$@,flow/dbe_tile/final.tcl flow/common/corners.tcl flow/common/cell_report.tcl $(TILE_SDC))
+	$(call stamp,$@,flow/dbe_tile/final.tcl flow/common/extract.tcl flow/common/corners.tcl flow/common/cell_report.tcl $(TILE_SDC))
 $(TILE)/stamps/gds.sha: FORCE
 	$(call stamp,$@,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt)
 $(TILE)/stamps/views.sha: FORCE
