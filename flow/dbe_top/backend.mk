@@ -26,7 +26,7 @@ $(TOP)/stamps/12_groute.sha: FORCE
 $(TOP)/stamps/13_droute.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/droute.tcl flow/common/kit.tcl)
 $(TOP)/stamps/final.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/final.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
+	$(call stamp,$@,flow/dbe_top/final.tcl flow/common/extract.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/gds.sha: FORCE
 	$(call stamp,$@,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TOP_TILE_VIEWS)/dbe_tile.lef)
 

@@ -39,26 +39,11 @@ foreach net [$block getNets] {
 }
 puts "$renamed nets renamed apart from their drivers"
 
-# Extraction drops the router's patches, so the database and DEF are
-# written first.
-write_db $dir/final.odb
-write_def $dir/final.def
-
 # ----------------------------------------------------------------------------
-# Extracted timing
+# Final database and extracted timing
 # ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, read for both corners. The SPEF
-# is read again after the SDC, whose set_load is otherwise timed wrongly.
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $dir/final.spef
-
-proc read_parasitics {file} {
-  read_spef -corner SS $file
-  read_spef -corner FF $file
-}
-read_parasitics $dir/final.spef
-set ::clock_tree_built 1
+source flow/common/extract.tcl
 read_top_constraints
 read_parasitics $dir/final.spef
 
