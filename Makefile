@@ -179,3 +179,6 @@ include flow/checks/flat.mk
 
 # Every level to GDS with its sign-off and the own checks
 include flow/signoff.mk
+
+# Hand-off views and their check
+include flow/handoff.mk

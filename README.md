@@ -79,7 +79,7 @@ stand as goals (`die_area_um2`) in the sign-off configurations.
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools and commands
@@ -101,5 +101,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
 | `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); takes hours and runs outside CI |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
+| `make handoff-check`, `make handoff-check-faults` | the hand-off views against the final databases in the build, and the check on its planted bad manifests |
 
 `build/` holds every result and is rebuilt from the committed files.
