@@ -1,0 +1,339 @@
+.. ===========================================================================
+.. integration.rst : integration notes of the Nanay-DBE macro
+.. ===========================================================================
+
+######################################
+Nanay-DBE Integration Notes
+######################################
+
+1. Description
+==============
+
+Nanay-DBE is delivered as one ASAP7 hard macro, ``dbe_top``, for the
+exposure ASIC, one instance per optical head. It runs at 1.125 GHz (889 ps) at
+SS, 0.63 V and 100 C, takes 32 rendered pixels a cycle on its west edge and
+returns 32 dose codes a cycle on its east edge. The macro holds four
+64 x 256 SRAMs (``fakeram7_64x256``) and 16 instances of one hardened
+partition, ``dbe_tile``, which is delivered with its own views so that the
+macro can be timed and checked flat.
+
+The function, the pipeline, the resets and the floorplan are specified in
+Nanay-DBE Density Bias Engine (the specification), and the ports, the ring
+commands and the status word in Nanay-DBE Interface. These notes give what
+the chip needs to place, supply, clock, time and test the macro.
+
+The macro is not signed off. The tile's sign-off passes. The top's routed
+layout, from which the figures of section 10 come, misses setup on
+``m_dose_tready``, hold on scan shift paths, clock slew and skew, data slew
+and two grid via rules, and its static IR drop has not been measured yet. The
+top is being laid out again on the outline of section 2, so every figure of
+section 10 will change.
+
+2. Outline
+==========
+
+The macro is a rectangle twice as wide as it is tall. The specification
+derives its size from the measured cell areas at 54% utilization (section
+8.3). The earlier layout kept a taller spine and reached 47.9%, and the next
+layout takes the outline at 54%. Both are given below.
+
+.. table:: Outlines
+
+   ==============  ===========================  ==========================================
+   Level           Die                          Source
+   ==============  ===========================  ==========================================
+   ``dbe_tile``    50.868 x 70.470 um           run ``tile_signoff``, final layout
+   ``dbe_top``     527.040 x 263.520 um         run ``top_final``, earlier layout at 47.9%
+   ``dbe_top``     about 496.8 x 248.4 um       outline at 54%, being laid out
+   ==============  ===========================  ==========================================
+
+The tiles are placed inside the macro. The chip places ``dbe_top`` alone,
+and needs the tile's views only to time or check the macro flat.
+
+3. Pins
+=======
+
+Every signal pin stands on the die edge of its interface, as the following
+table shows for the earlier layout (run ``top_final``). Offsets are along
+the edge, from the die's south-west corner. Pins keep their edge and order in
+the new layout, and their offsets will change with the outline.
+
+.. table:: Pin map of ``dbe_top`` (run ``top_final``, earlier layout)
+
+   =======  =====  ======  ========================================================  ==================
+   Edge     Layer  Pins    Ports                                                     Offset, um
+   =======  =====  ======  ========================================================  ==================
+   west     M4     37      ``s_pix_tdata[31:0]``, ``s_pix_tvalid``,                  114.492 to 149.052
+                           ``s_pix_tready``, ``s_pix_tlast``, ``s_pix_tuser``
+   east     M4     165     ``m_dose_tdata[159:0]``, ``m_dose_tvalid``,               84.540 to 179.004
+                           ``m_dose_tready``, ``m_dose_tlast``, ``m_dose_tuser``
+   south    M7     10      ``clk``, ``rst_n``, ``expose_en``, ``ring_clk``,          260.624 to 265.808
+                           ``ring_rst_n``, ``ring_sdi``, ``ring_sdo``,
+                           ``ring_shift``, ``ring_update``, ``scan_en``
+   south    M7     176     ``scan_in[87:0]``, ``scan_out[87:0]``                     21.200 to 505.808
+   =======  =====  ======  ========================================================  ==================
+
+``clk`` stands at the middle of the south edge, where the macro's tree
+starts. The tile has its 164 signal pins on its north edge, on M5 at a pitch
+of 0.288 um, with ``clk`` at the middle of the edge. The pins of every
+instance face the spine inside the macro.
+
+4. Keep-out and routing layers
+==============================
+
+A 25 x 25 um keep-out at the north-east corner of the macro is reserved for
+the head's process and thermal monitor. It holds no cell and no wire on M1 to
+M4. The macro's database carries a placement blockage and routing blockages
+on M1 to M4 there, and its abstract view obstructs the area on those layers.
+
+The following table gives the layers by use.
+
+.. table:: Routing layers
+
+   ======  ========================================  ==================================
+   Layer   ``dbe_top``                               ``dbe_tile``
+   ======  ========================================  ==================================
+   M1      rails                                     rails
+   M2      rails, signals                            signals
+   M3      signals                                   signals
+   M4      signals, west and east pins               signals, supply ring
+   M5      signals, straps                           signals, straps, pins
+   M6-M7   signals, over the tiles; south pins       free, used by the top over it
+   M8-M9   supply mesh and bumps only                free, used by the top's mesh
+   ======  ========================================  ==================================
+
+The abstract view of ``dbe_top`` obstructs M1 to M9 over the whole macro, so
+the chip routes no wire across it and joins its signals only at the edge
+pins. The tile leaves M6 to M9 to the top, which routes over the tiles on M6
+and M7 and drops its mesh from M8 to the tiles' M5 straps.
+
+5. Power
+========
+
+``VDD`` and ``VSS`` are the only supplies. The macro is fed at bumps on M9,
+in a checkerboard of 16 um pads on a 40 um lattice, and of 10 um pads on a
+20 um lattice over the SRAM block, which is the densest load (four SRAMs at
+10 mW each). The bump map of the sign-off configuration lists each bump as
+the points on the M9 straps of its net under its pad, 4 um apart. The map
+follows the outline and is written again by the grid step of each layout, so
+the count of bumps is a figure of the layout (section 10).
+
+The static IR drop limit of 2% per rail is shared between the levels, since
+their drops add.
+
+.. table:: Static IR drop
+
+   ============  ===========  ================================================
+   Level         Share        Measured
+   ============  ===========  ================================================
+   ``dbe_tile``  0.4%         0.105% (run ``tile_signoff``)
+   ``dbe_top``   1.6%         not measured yet (run ``top_signoff``)
+   ============  ===========  ================================================
+
+The supply pins are the straps of the top layer of each level's grid, M9 in
+the macro and M5 in the tile.
+
+6. Clocks
+=========
+
+The macro has two clocks, which are asynchronous to each other.
+
+.. table:: Clocks
+
+   ============  ===========  ==========================================================
+   Clock         Period       Use
+   ============  ===========  ==========================================================
+   ``clk``       889 ps       functional mode: pipeline, streams and ``expose_en``
+   ``clk``       10 ns        scan shift mode: every chain but the ring chain
+   ``ring_clk``  10 ns        configuration ring, and the ring chain in the shift mode
+   ============  ===========  ==========================================================
+
+``clk`` drives a balanced tree from the south pin to the 16 tile clock pins,
+the top's registers and the SRAMs. The tiles' own insertion delay is counted
+in the top's balance, so the skew across the hierarchy, measured flat, is
+the figure that the chip sees. The macro's insertion delay and skew at each
+corner are given in section 10. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps for both clocks, and timing includes 5% on-chip variation.
+
+7. Port timing
+==============
+
+The ports' budgets count from the mean arrival of the port's clock at the
+macro's registers, so the chip's side of each port is the period minus the
+budget below, from its own register to the pin. The constraints reach the
+mean arrival through the sign-off's ``at_mean_arrival``, which picks the
+register nearest the mean at every corner as the reference pin.
+
+.. table:: Port budgets, functional mode
+
+   ==================================================  ============  ==========  ==========
+   Ports                                               Clock         Input       Output
+   ==================================================  ============  ==========  ==========
+   ``s_pix_tdata``, ``tvalid``, ``tlast``, ``tuser``   ``clk``       356 ps
+   ``s_pix_tready``                                    ``clk``                   356 ps
+   ``m_dose_tready``                                   ``clk``       444 ps
+   ``m_dose_tdata``, ``tvalid``, ``tlast``, ``tuser``  ``clk``                   444 ps
+   ``expose_en``                                       ``clk``       400 ps
+   ``ring_sdi``, ``ring_shift``, ``ring_update``       ``ring_clk``  4.5 ns
+   ``ring_sdo``                                        ``ring_clk``              4.5 ns
+   ``scan_en``, ``scan_in``, ``scan_out``              ``clk``       444.5 ps    444.5 ps
+   ring chain's ``scan_in`` and ``scan_out``           ``ring_clk``  5 ns        5 ns
+   ==================================================  ============  ==========  ==========
+
+The budgets are the external delays of the macro's constraints, and every
+minimum is 0. In the scan shift mode every port on ``clk`` takes 40% of the
+10 ns period (4 ns), the ring chain's ports 4 ns on ``ring_clk``, and the
+ring ports keep their 4.5 ns. Every ``s_pix_`` input and ``s_pix_tready``
+are registered at the west pins. ``m_dose_tready`` is not registered at its
+pin, since it updates the output register and its skid at the east pins
+directly (specification, section 5.5).
+
+``rst_n`` and ``ring_rst_n`` are asynchronous. Each goes only to the first
+stage of its synchronizer and is bounded at 889 ps without clock latency,
+with no hold relation. Paths between ``clk`` and ``ring_clk`` end on
+synchronizers or on registers loaded only after a synchronized request, and
+are bounded in the same way.
+
+8. Resets
+=========
+
+Both resets are active low, asynchronous at the pin and synchronous behind
+their synchronizers (specification, section 7). The chip must hold each for
+at least its minimum length.
+
+.. table:: Resets
+
+   ================  ===============  ==================  ==========================================
+   Reset             Latency          Minimum length      Clears
+   ================  ===============  ==================  ==========================================
+   ``rst_n``         3 ``clk``        8 ``clk`` cycles    stream, pipeline and swath state, core
+                                                          side of the ring handshake
+   ``ring_rst_n``    3 ``ring_clk``   4 ``ring_clk``      ring register, request, refused bit
+                                      cycles
+   ================  ===============  ==================  ==========================================
+
+At power-up both resets are asserted, and ``rst_n`` must rise no earlier than
+the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` has fallen.
+Neither reset clears the bias tables or the configuration register, which
+the chip writes over the ring before exposure (Nanay-DBE Interface,
+section 3).
+
+9. Scan
+=======
+
+Every flop of the macro is a scan flop on one of 88 chains, 5 in each tile
+and 8 of the top's own. Chain i of tile k is bit 5k + i of ``scan_in`` and
+``scan_out``, and the top's own chains are bits 80 to 87. Each ``scan_out``
+repeats its ``scan_in`` exactly as many shift cycles later as its chain has
+flops, because chains of odd length end in an inverter.
+
+.. table:: Scan
+
+   ==========================  ================================================
+   Item                        Value
+   ==========================  ================================================
+   Chains                      88, at most 400 flops each
+   Shift enable                ``scan_en``, high while the chains shift
+   Shift clock                 ``clk`` at 10 ns
+   Ring chain                  one pair of the top's ports, on ``ring_clk``
+   Clock gates                 open while ``scan_en`` is high
+   ==========================  ================================================
+
+The chain of the ``ring_clk`` flops shifts on ``ring_clk``, and its port
+pair is chosen by place when the chains are stitched, so its index can change
+with each layout. Section 10 gives it for the present layout, and the
+hand-off constraints name it. A scan test overwrites the bias tables and the
+configuration, which must be written again before exposure (Nanay-DBE
+Interface, section 6).
+
+10. Figures of the present layout
+=================================
+
+The figures that follow from a layout are collected in the two tables
+below, each with the run whose reports give it. Runs ``top_final`` and
+``top_signoff`` are the earlier layout of the top (527.040 x 263.520 um,
+47.9%), and every figure of the top will change with the next layout. The
+hand-off views of both levels were written from the final databases of runs
+``tile_signoff`` and ``top_final`` by ``make handoff``. Clock arrivals count
+from the clock pin, with the tiles' insertion delay from their views.
+
+.. table:: Clock and timing figures by corner
+
+   ===================================================  ===================  ===================  ==============================
+   Figure                                               SS                   FF                   Run
+   ===================================================  ===================  ===================  ==============================
+   Tile insertion delay, earliest to latest register    171.8 to 221.0 ps    94.1 to 125.5 ps     ``tile_signoff``, tile views
+   Tile skew                                            74.4 ps              44.5 ps              ``tile_signoff``
+   Clock arrival, branch means                          753.9 to 791.1 ps    360.9 to 384.2 ps    ``top_final``
+   Macro skew across the hierarchy, on the tile views   138.4 ps             80.7 ps              ``top_final``
+   Macro skew across the hierarchy, flat                145.6 ps             108.6 ps             ``top_final``, flat timing
+   ``clk`` tree path in the macro's Liberty, min, max   396.2, 745.4 ps      325.1, 314.5 ps      ``top_final``, hand-off
+   ``ring_clk`` tree path in the Liberty, min, max      76.8, 99.8 ps        44.4, 60.7 ps        ``top_final``, hand-off
+   Worst setup slack, functional mode                   -137.2 ps                                 ``top_signoff``
+   Worst hold slack                                     -17.6 ps             -33.9 ps             ``top_signoff``
+   ===================================================  ===================  ===================  ==============================
+
+The layout also fixes the following figures.
+
+.. table:: Layout figures
+
+   ==================================  ===================================  ==============================
+   Figure                              Value                                Run
+   ==================================  ===================================  ==============================
+   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``top_final``, hand-off
+   Longest scan chain, tile            330 flops                            ``tile_signoff``
+   Longest scan chain, top's own       321 flops                            ``top_final``
+   ``VDD`` and ``VSS`` bumps           51 and 52                            ``top_final``, bump map
+   ==================================  ===================================  ==============================
+
+The clock tree paths of the macro's Liberty are as ``write_timing_model``
+wrote them. At FF its minimum exceeds its maximum, which has not been
+explained, so the flat figures above are the ones to plan the chip's tree
+with.
+
+11. Views
+=========
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/dbe_tile`` and ``build/handoff/dbe_top``, and checks
+them. Each folder holds a manifest that gives every view's corner, its own
+hash and the hash of the final database that it was written from. The check
+fails when a view is missing, empty, changed since it was written, or written
+from another database than the build's, and it holds the abstract views to
+their pin edges and layers, supply pins, obstructions and, at the top, the
+keep-out.
+
+.. table:: Hand-off views of each level
+
+   ==========================  ==========  ==================================================
+   View                        Corner      Written from, and what it rests on
+   ==========================  ==========  ==================================================
+   ``LEVEL.gds``               -           the flow's GDS, the top's with the tile's merged
+                                           in and with empty SRAM cells
+   ``LEVEL.lef``               -           ``write_abstract_lef``, every layer that the level
+                                           uses obstructed over the die
+   ``LEVEL_ss.lib``            SS          ``write_timing_model``, one corner a session
+   ``LEVEL_tt.lib``            TT          as above
+   ``LEVEL_ff.lib``            FF          as above
+   ``LEVEL.v``                 -           ``write_verilog`` of the final database
+   ``LEVEL_pg.v``              -           the same with ``VDD`` and ``VSS``
+   ``LEVEL.spef``              every       the flow's extraction
+   ``LEVEL_func.sdc``          ``func``    the macro's constraints of the mode
+   ``LEVEL_shift.sdc``         ``shift``   as above
+   ==========================  ==========  ==================================================
+
+The Liberty views are written from the functional constraints without
+``set_driving_cell``, since the model would otherwise count the clock port's
+driver into every arc, and with ``scan_en`` left free, so that the chip can
+time scan shift through the macro. They hold the extracted parasitics of the
+final layout. The top's Liberty rests on the tile's Liberty of the same
+corner and on the SRAM's Liberty, which the kit gives at the typical corner
+only and which the constraints derate by 10%. Its timing figures are
+therefore estimates. The kit has one set of extraction rules, so one SPEF
+serves every corner.
+
+The constraints are those that sign-off reads. In the top's, the lookup of
+the ring chain's ports is replaced by the ports that it finds on the final
+layout. Both still source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``,
+which the chip's timing environment must provide or replace by the reference
+pin that it returns.
