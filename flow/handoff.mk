@@ -68,13 +68,15 @@ $(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _ss.lib _tt
 	$$(HANDOFF_MANIFEST) write --folder $(HANDOFF)/$(1) --level $(1) --database $(2)/final.odb
 endef
 
-HANDOFF_TILE_NOTE := extracted tile
-HANDOFF_TOP_NOTE  := tile views of the corner, SRAM typical view derated 10%
+# What the views rest on, for the manifest
+HANDOFF_TILE_LIB := extracted tile
+HANDOFF_TOP_LIB  := tile views of the corner, SRAM typical view derated 10%
+HANDOFF_TOP_GDS  := tile GDS merged, SRAM cells empty
+HANDOFF_TOP_DEPS := constraints/dbe_top_ring_chain.tcl \
+                    $(addprefix $(TOP_TILE_VIEWS)/,dbe_tile_ss.lib dbe_tile_tt.lib dbe_tile_ff.lib)
 
-$(eval $(call handoff_level,dbe_tile,$(TILE),,,$(HANDOFF_TILE_NOTE),))
-$(eval $(call handoff_level,dbe_top,$(TOP),TILE_VIEWS=$(TOP_TILE_VIEWS),\
-  constraints/dbe_top_ring_chain.tcl $(addprefix $(TOP_TILE_VIEWS)/,dbe_tile_ss.lib dbe_tile_tt.lib dbe_tile_ff.lib),\
-  $(HANDOFF_TOP_NOTE),tile GDS merged, SRAM cells empty))
+$(eval $(call handoff_level,dbe_tile,$(TILE),,,$(HANDOFF_TILE_LIB),))
+$(eval $(call handoff_level,dbe_top,$(TOP),TILE_VIEWS=$(TOP_TILE_VIEWS),$(HANDOFF_TOP_DEPS),$(HANDOFF_TOP_LIB),$(HANDOFF_TOP_GDS)))
 
 # ----------------------------------------------------------------------------
 # Constraints by mode, as sign-off reads them
