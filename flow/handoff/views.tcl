@@ -37,7 +37,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 read_spef $::env(SPEF)
 
-# The chip times scan shift through the macro too, so the view keeps
+# The level above times scan shift through this one too, so the view keeps
 # scan_en's arcs.
 unset_case_analysis [get_ports scan_en]
 
