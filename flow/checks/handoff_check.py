@@ -133,7 +133,7 @@ def judge_lef(level, path):
                 misplaced.append(f"{name} on {layer}")
     if misplaced:
         faults.append(f"{len(misplaced)} signal pins off their edge or layer, such as {', '.join(misplaced[:3])}")
-    notes = [f"{len(signals)} signal pins on their edges, on {', '.join(sorted(layers_used))}"]
+    notes = [] if misplaced else [f"{len(signals)} signal pins on their edges, on {', '.join(sorted(layers_used))}"]
 
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = macro["pins"].get(net)
@@ -144,19 +144,25 @@ def judge_lef(level, path):
             notes.append(f"{net} with {len(pin['rects'])} shapes on {', '.join(layers)}")
 
     area = width * height
+    open_layers = []
     for layer in LAYERS[level]:
         rects = macro["obstructions"].get(layer, [])
         largest = max(((rect[2] - rect[0]) * (rect[3] - rect[1]) for rect in rects), default=0.0)
         if largest < COVERED * area:
-            faults.append(f"obstruction on {layer} covers {100 * largest / area:.1f}% of the macro")
-    notes.append(f"obstructions cover {LAYERS[level][0]} to {LAYERS[level][-1]}")
+            open_layers.append(f"{layer} at {100 * largest / area:.1f}%")
+    if open_layers:
+        faults.append(f"obstructions cover too little of the macro on {', '.join(open_layers)}")
+    else:
+        notes.append(f"obstructions cover {LAYERS[level][0]} to {LAYERS[level][-1]}")
 
     if level == "dbe_top":
         keepout = (width - KEEPOUT_UM, height - KEEPOUT_UM, width, height)
-        for layer in KEEPOUT_LAYERS:
-            if not any(contains(rect, keepout) for rect in macro["obstructions"].get(layer, [])):
-                faults.append(f"keep-out not obstructed on {layer}")
-        notes.append("keep-out obstructed on M1 to M4")
+        open_layers = [layer for layer in KEEPOUT_LAYERS
+                       if not any(contains(rect, keepout) for rect in macro["obstructions"].get(layer, []))]
+        if open_layers:
+            faults.append(f"keep-out not obstructed on {', '.join(open_layers)}")
+        else:
+            notes.append(f"keep-out obstructed on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]}")
     return faults, notes
 
 
