@@ -27,3 +27,12 @@ top_d_groute,dbe_top,12_groute,-175.9,-23687.1,-23.8,0,,,,dbe_top_route.rst
 top_d_droute,dbe_top,13_droute 8 iterations,,,,0,0,,,dbe_top_route.rst
 top_final,dbe_top,final (extracted),-133.1,-21258.9,-33.9,0,0,66489,18396,dbe_top_route.rst
 top_signoff,dbe_top,final (SIGNOFF FAIL),-137.2,,-33.9,0,0,2465.7,18396,dbe_top_signoff.rst
+top_e_place,dbe_top,9_dplace at 54% (ideal clocks),-77.7,-106.3,61.1,0,,,,dbe_top_closure.rst
+top_e_cts_a,dbe_top,11_cts H tree and tree builder below gates,-34.9,-38.4,-4.9,,,,,dbe_top_closure.rst
+top_e_cts_b,dbe_top,11_cts legalized before balancing,-72.3,-92.4,-2.5,,,,,dbe_top_closure.rst
+top_e_cts_c,dbe_top,11_cts own leaf level sorted along x,-72.9,-93.7,-3.2,,,,,dbe_top_closure.rst
+top_e_cts_d,dbe_top,11_cts leaf clusters halved,-72.0,-92.0,-9.4,,,,,dbe_top_closure.rst
+top_e_cts_e,dbe_top,11_cts leaf clusters within 30 um,-70.6,-89.0,-13.6,,,,,dbe_top_closure.rst
+top_e_cts_f,dbe_top,11_cts leaf clusters within 60 um,-70.0,-87.7,-18.8,,,,,dbe_top_closure.rst
+top_e_cts_g,dbe_top,11_cts leaves balanced after gates,-70.2,-88.1,2.2,,,,,dbe_top_closure.rst
+top_e_groute,dbe_top,12_groute,-52.3,-706.1,-2.6,0,,,,dbe_top_closure.rst
