@@ -246,10 +246,10 @@ puts "$gates gates drive $leaf_buffers leaf buffers"
 puts "[llength $top_sinks] sinks on the register subtree"
 
 # The tree builder builds the register subtree to the gates and the free
-# registers.
+# registers, and the ring clock's own tree.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
-  -clk_nets clk_top_root \
+  -clk_nets "clk_top_root ring_clk" \
   -root_buf BUFx16f_ASAP7_75t_R \
   -buf_list {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable \
@@ -342,9 +342,10 @@ foreach pass {1 2} {
 # Repair with the built trees
 # ----------------------------------------------------------------------------
 # The SDC is read again so that the port budgets count from the trees' mean
-# clock arrival. Hold is repaired with 10 ps to spare at both corners. The
-# timing repair keeps every buffer, since removing one can lengthen a net
-# past its slew limit (a tile's output across the die reached 650 ps).
+# clock arrival. Setup is repaired with 20 ps and hold with 10 ps to spare
+# at both corners. The timing repair keeps every buffer, since removing one
+# can lengthen a net past its slew limit (a tile's output across the die
+# reached 650 ps).
 
 read_top_constraints
 estimate_parasitics -placement
@@ -353,7 +354,7 @@ report_clocks $dir/reports/11_cts_clock_before_repair.rpt
 report_hierarchy_skew $dir/reports/11_cts_skew_before_repair.rpt
 
 repair_design
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 60
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 60
 legalize -max_displacement {150 150}
 estimate_parasitics -placement
 repair_design -slew_margin 10

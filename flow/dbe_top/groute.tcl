@@ -72,11 +72,12 @@ global_route -start_incremental
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_design.rpt
 
-# The timing repair keeps every buffer, since removing one can lengthen a
-# net past its slew limit. Slews are repaired once more after it, where the
-# hold buffers now stand.
+# Setup is repaired with 20 ps to spare, as after the tree. The timing
+# repair keeps every buffer, since removing one can lengthen a net past its
+# slew limit. Slews are repaired once more after it, where the hold buffers
+# now stand.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_timing.rpt
