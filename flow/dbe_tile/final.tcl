@@ -20,6 +20,14 @@ foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
+
+# The output port cells and scan relays are kept from repair, and global
+# connection skips such cells, so they are released before it.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 check_placement -verbose
 
