@@ -60,3 +60,36 @@ The DRC check ran on 36 of the die's 48 windows, and 13,476 markers in 11
 rules that stock blocks also break were not judged, as the command notes.
 The static IR drop feeds each net over its 18 M5 pin shapes, so it is the
 tile's own share of the drop, against its limit of 0.4%.
+
+4. Run F
+========
+
+Run F of the tile routing record (output port cells at the pins, the
+shallower clock tree) was signed off with ``signoff run signoff/dbe_tile.toml
+-j 6 --record`` into its own output folder. Its first final database had 20
+port cells and relays with no supply pins connected and failed ``grid`` and
+``ir``. After the final stage was fixed and run again, the run gave SIGNOFF
+PASS with 27 checks passed and ``record`` not applicable, since it wrote the
+new figures to ``runs/signoff.csv``. No second run compared them. The main
+figures are given below.
+
+.. table:: Tile sign-off figures, run F
+
+   ==============================  ==============
+   Figure                          Value
+   ==============================  ==============
+   Setup slack, SS, func           +66.6 ps
+   Hold slack, FF, func and shift  +12.8 ps
+   Clock latency (mean, SS)        188.0 ps
+   Clock latency (mean, FF)        110.1 ps
+   Clock skew                      35.0 ps
+   Port register skew              14.7 ps
+   Clock slew at registers (TT)    25.1 ps
+   Power (workload, TT)            3.41 mW
+   Static IR drop                  0.208% (1.46 mV)
+   DRC violations                  0
+   Utilization                     60.9%
+   ==============================  ==============
+
+The DRC check ran on 36 of the die's 48 windows, and 13,498 markers in 11
+rules that stock blocks also break were not judged, as the command notes.

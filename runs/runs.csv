@@ -27,3 +27,6 @@ top_d_groute,dbe_top,12_groute,-175.9,-23687.1,-23.8,0,,,,dbe_top_route.rst
 top_d_droute,dbe_top,13_droute 8 iterations,,,,0,0,,,dbe_top_route.rst
 top_final,dbe_top,final (extracted),-133.1,-21258.9,-33.9,0,0,66489,18396,dbe_top_route.rst
 top_signoff,dbe_top,final (SIGNOFF FAIL),-137.2,,-33.9,0,0,2465.7,18396,dbe_top_signoff.rst
+tile_cts_f1,dbe_tile,8_cts branches by median quarters (gate clock slew 62.7 ps at TT; stopped in detailed route),10.7,0.0,15.0,,,,,dbe_tile_route.rst
+tile_route_f,dbe_tile,final (SIGNOFF FAIL: grid and ir on 20 cells without supply),66.6,0.0,12.8,0,0,2007.5,16014,dbe_tile_route.rst
+tile_signoff_f,dbe_tile,final (SIGNOFF PASS),66.6,0.0,12.8,0,0,2007.5,16014,dbe_tile_signoff.rst

@@ -2,18 +2,18 @@ name,figure,value
 dbe_tile,bench_cycles,11898
 dbe_tile,bench_pixels_per_cycle,32
 dbe_tile,bench_workload_start_ns,4193
-dbe_tile,cell_area_um2,2026.5
+dbe_tile,cell_area_um2,2007.52
 dbe_tile,core_area_um2,3327.24
 dbe_tile,die_area_um2,3584.67
 dbe_tile,excepted_endpoints,0
 dbe_tile,exceptions,2
-dbe_tile,hold_slack_ns,0.011858
+dbe_tile,hold_slack_ns,0.012805
 dbe_tile,period_ns,0.889
-dbe_tile,power_mw,3.44139
-dbe_tile,setup_slack_ns,0.071074
+dbe_tile,power_mw,3.41234
+dbe_tile,setup_slack_ns,0.066604
 dbe_tile,synth_cells,15396
 dbe_tile,timed_endpoints,6696
-dbe_tile,wire_length_um,72068.5
+dbe_tile,wire_length_um,71973.6
 dbe_top,bench_cycles,11898
 dbe_top,bench_pixels_per_cycle,32
 dbe_top,bench_workload_start_ns,4193
