@@ -564,6 +564,28 @@ are ``ICGx1_ASAP7_75t_R`` behind ``dbe_clock_gate``, one for each register
 group of at most about 100 flops of one stage, with their test enable on
 ``scan_en``. ``ring_clk`` has its own small tree in the ring logic.
 
+The tile's tree has four levels below its clock pin: a buffer at the pin, a
+branch buffer for each group of at most eight clock gates, the gate, and one
+leaf buffer for about 12 registers. The tile's flow sizes each gate to the
+leaves that it drives (``ICGx8DC`` for three or four, ``ICGx4`` for two). The
+registers that no gate serves hang on a buffer in the place of a gate. Every
+output port is driven by a buffer or inverter at its pin. The tile's clock
+figures are given below, from its views (clock tree path, rise, with 5%
+derates) and from sign-off.
+
+.. table:: Tile clock (run ``tile_signoff_f``)
+
+   ==============================  ==========  ==========  ==========
+   Figure                          SS          TT          FF
+   ==============================  ==========  ==========  ==========
+   Clock tree path, min            155.8 ps    111.0 ps    86.3 ps
+   Clock tree path, max            208.7 ps    159.2 ps    131.1 ps
+   Mean register latency           188.0 ps    138.1 ps    110.1 ps
+   ==============================  ==========  ==========  ==========
+
+The skew among the tile's registers is 35.0 ps in sign-off (run
+``tile_signoff_f``).
+
 The supplies are fed at bumps on M9, about 40 um apart and closer over the SRAM
 block, as listed in the bump map of the sign-off configuration. The top has a
 mesh on M8 and M9 that drops to the tiles' M5 straps and to straps over the

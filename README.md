@@ -11,7 +11,8 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 ![Routed engine top](runs/dbe_top_final.png)
 
 **Status: not signed off.** The tile, `dbe_tile`, is signed off: its full
-`signoff` run on the frozen RTL gives SIGNOFF PASS (run `tile_signoff`). The
+`signoff` run on the frozen RTL gives SIGNOFF PASS (run `tile_signoff_f`, with
+output port cells at the pins and a clock tree of four levels). The
 top, `dbe_top`, is routed to GDS at full size with no router violation, and
 its full `signoff` run in both modes at SS, TT and FF gives SIGNOFF FAIL (run
 `top_signoff`): function, equivalence, crossings, placement, routing, LVS,
@@ -42,9 +43,9 @@ The table gives each target of the specification against the measured result.
 | Starting utilization | 54% top, 58% tile | top 47.9%, tile 57.8% | floorplan check | top open |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
 | Top's own cells | about 14,000 (planned) | 8,864 synthesized, 18,396 placed with tree and repair buffers | `top_final` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.105%; top see `top_signoff` | `tile_signoff`, `top_signoff` | tile met |
-| Setup and hold at SS and FF in every mode, extracted | no negative slack | tile setup +71.1 ps, hold +11.9 ps; top setup -137.2 ps, hold -33.9 ps | `tile_signoff`, `top_signoff` | tile met, top open |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `tile_signoff` | met |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%; top see `top_signoff` | `tile_signoff_f`, `top_signoff` | tile met |
+| Setup and hold at SS and FF in every mode, extracted | no negative slack | tile setup +66.6 ps, hold +12.8 ps; top setup -137.2 ps, hold -33.9 ps | `tile_signoff_f`, `top_signoff` | tile met, top open |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `tile_signoff_f` | met |
 | Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL | `top_signoff` | open |
 | Die area | the outline at RTL freeze | tile 3,584.7 um2, top 138,885.6 um2 | `goals` of both runs | met |
 
