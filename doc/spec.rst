@@ -594,9 +594,10 @@ the spine center, which diverge there.
 
 The tile subtree drives the 16 tile clock pins and nothing else. It is an H
 tree of BUFx16f buffers on M6 and M7 under a non-default rule of double
-spacing at the layers' minimum width: from the center to two nodes two column pitches west and east,
-to four nodes between the columns of each pair, and from each node to a
-buffer 2 um in front of each of its four tile pins. Every tile pin is thus at
+spacing at the layers' minimum width: from the center to two nodes two
+column pitches west and east, to four nodes between the columns of each
+pair, and from each node to a buffer 2 um in front of each of its four tile
+pins. Every tile pin is thus at
 the same wire length from the center (246.6 um), and the tile subtree is
 about 180 ps long at SS on that wire. The kit allows only the widths 0.032,
 0.16, 0.288, 0.416 and 0.544 um on M6 and M7, so a double-width rule would
@@ -613,12 +614,6 @@ registers. Each SRAM's clock pin (about 25 fF) has a buffer of its own on
 the register leaf nearest to it. The tree is built with clock wires
 estimated on M5, and the chain is set again on global-route parasitics.
 
-The skew across the hierarchy is budgeted as follows and checked at SS and FF
-by the flat timing report.
-
-.. table:: Skew budget across the hierarchy
-
-   ===================================  =================
    Term                                 Budget
    ===================================  =================
    Top subtree skew                     at most 30 ps
@@ -648,36 +643,12 @@ advance budgets.
 9.2 Power
 ---------
 
-The supplies are fed at bumps on M9, about 40 um apart and closer over the
-SRAM block, as listed in the bump map of the sign-off configuration. The top
-has M1 and M2 rails and M5 straps in the spine, M5 straps over the SRAMs' M4
-supply stripes, and a mesh of M6, M7, M8 and M9 straps over the whole core
-that drops to the tiles' M5 pins and to the SRAMs' straps. Every via stack
-then lands on a strap of each layer, so no M6 or M7 pad is wider than its
-layer's width rule. Each SRAM draws 10 mW.
+The skew across the hierarchy is budgeted as follows and checked at SS and FF
+by the flat timing report.
 
-.. table:: Top grid
+.. table:: Skew budget across the hierarchy
 
-   =======  ==========  =========  =========  ========================
-   Layer    Direction   Width      Pitch      Vias to the layer below
-   =======  ==========  =========  =========  ========================
-   M1, M2   rails       0.018 um   0.54 um    M1 to M2
-   M5       vertical    0.12 um    2.16 um    M2 to M5 stacks
-   M6       horizontal  0.288 um   8.0 um     cut pitch 0.078 um
-   M7       vertical    0.544 um   8.0 um     cut pitch 0.078 um
-   M8       horizontal  1.6 um     8.0 um     cut pitch 0.078 um
-   M9       vertical    1.6 um     8.0 um     cut pitch 0.114 um
-   =======  ==========  =========  =========  ========================
-
-The cut pitches keep the via arrays at the cut spacing that the kit's rules
-ask (45 nm on V6 and V7, 57 nm on V8). Rows and the SRAM grid keep a halo of
-1 um around every macro, so each band keeps 3.5 um of rows and the central
-channel 14.2 um. The keep-out holds no rows. The static IR drop limit of 2% per rail is shared as
-0.4% inside the tile and 1.6% in the top.
-
-9.3 Test
---------
-
+   ===================================  ==========
 Every flop is an ``SDFH`` scan flop after the floorplan. Chains are stitched by
 location after placement, hold at most 400 flops, never mix ``clk`` and
 ``ring_clk``, and never end on a synchronizer's first stage. The tile has 5

@@ -36,3 +36,6 @@ top_e_cts_e,dbe_top,11_cts leaf clusters within 30 um,-70.6,-89.0,-13.6,,,,,dbe_
 top_e_cts_f,dbe_top,11_cts leaf clusters within 60 um,-70.0,-87.7,-18.8,,,,,dbe_top_closure.rst
 top_e_cts_g,dbe_top,11_cts leaves balanced after gates,-70.2,-88.1,2.2,,,,,dbe_top_closure.rst
 top_e_groute,dbe_top,12_groute,-52.3,-706.1,-2.6,0,,,,dbe_top_closure.rst
+tile_cts_f1,dbe_tile,8_cts branches by median quarters (gate clock slew 62.7 ps at TT; stopped in detailed route),10.7,0.0,15.0,,,,,dbe_tile_route.rst
+tile_route_f,dbe_tile,final (SIGNOFF FAIL: grid and ir on 20 cells without supply),66.6,0.0,12.8,0,0,2007.5,16014,dbe_tile_route.rst
+tile_signoff_f,dbe_tile,final (SIGNOFF PASS),66.6,0.0,12.8,0,0,2007.5,16014,dbe_tile_signoff.rst
