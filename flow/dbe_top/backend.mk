@@ -2,8 +2,9 @@
 # backend.mk : scan chains, clock tree, route and GDS of the top
 # ============================================================================
 # Stages and their databases under build/dbe_top:
-#   10_stitch, 11_cts, 12_groute, 13_droute, 14_eco, final (.odb, .def, .spef,
-#   .gds)
+#   10_stitch, 11_cts, 12_groute, 13_droute, final (.odb, .def, .spef, .gds)
+# The hold and slew repair on the routed database (14_eco) stands apart from
+# this chain: its detailed route on the routed top diverged in both trials.
 # The clock tree and the stages after it load SS and FF together, with the
 # tile's views of both corners.
 
@@ -11,10 +12,11 @@ TOP_BACKEND := flow/common/corners.tcl flow/dbe_top/corner_views.tcl flow/dbe_to
                flow/dbe_top/regions.tcl
 TOP_TILE_GDS ?= $(BUILD)/dbe_tile/final.gds
 
-.PHONY: top-stitch top-cts top-route top-final top-gds top-signoff
+.PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-signoff
 top-stitch: $(TOP)/10_stitch.odb
 top-cts:    $(TOP)/11_cts.odb
 top-route:  $(TOP)/13_droute.odb
+top-eco:    $(TOP)/14_eco.odb
 top-final:  $(TOP)/final.odb
 top-gds:    $(TOP)/final.gds
 
@@ -43,10 +45,12 @@ $(TOP)/12_groute.odb: $(TOP)/11_cts.odb $(TOP)/stamps/12_groute.sha
 	$(call openroad,flow/dbe_top/groute.tcl,$(TOP)/logs/12_groute.log,$(TOP_ENV))
 $(TOP)/13_droute.odb: $(TOP)/12_groute.odb $(TOP)/stamps/13_droute.sha
 	$(call openroad,flow/dbe_top/droute.tcl,$(TOP)/logs/13_droute.log,$(TOP_ENV))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/13_droute.odb $(TOP)/stamps/final.sha
+	$(call openroad,flow/dbe_top/final.tcl,$(TOP)/logs/15_final.log,$(TOP_ENV))
+
+# Hold and slew repair on the routed top, apart from the chain
 $(TOP)/14_eco.odb: $(TOP)/13_droute.odb $(TOP)/stamps/14_eco.sha
 	$(call openroad,flow/dbe_top/eco.tcl,$(TOP)/logs/14_eco.log,$(TOP_ENV))
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/14_eco.odb $(TOP)/stamps/final.sha
-	$(call openroad,flow/dbe_top/final.tcl,$(TOP)/logs/15_final.log,$(TOP_ENV))
 
 # GDS, streamed by KLayout with the platform's layer map
 # The tile's own GDS is merged in, so that every tile instance keeps its

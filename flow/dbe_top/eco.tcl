@@ -43,6 +43,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The incremental global route needs the layers and adjustment of the
+# global route stage, or it gives the new nets guides on every layer.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
@@ -83,7 +87,6 @@ dict for {name net} $nets {
 puts "[llength $changed] cells added or resized, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
-set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -output_drc $dir/reports/14_eco_drc.rpt \
   -verbose 1
