@@ -184,13 +184,48 @@ proc split_cluster {registers limit reach} {
 }
 
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# Free registers behind stand-in buffers
+# The free registers hang on buffers in the place of a gate, in groups of at
+# most 48 within 150 um, so that their branches have the levels of the gated
+# ones. Balanced by a chain of 15 buffers instead, the west pin register was
+# clocked 85 ps after the mean at FF while balanced at SS, and the pixel
+# inputs missed hold by up to 40 ps.
+set free_registers {}
+foreach iterm [[$block findNet clk_top_root] getITerms] {
+  if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    lappend free_registers [list $iterm {*}[instance_centre [$iterm getInst]]]
+  }
+}
+set drivers {}
+set stand_ins 0
+foreach members [split_cluster $free_registers 48 150.0] {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  set net [clock_buffer clk_free_$stand_ins BUFx12f_ASAP7_75t_R \
+    [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] [$block findNet clk_top_root]]
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend drivers [list [$block findInst clk_free_${stand_ins}_buffer] $net]
+  incr stand_ins
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend drivers [list $inst [[$inst findITerm GCLK] getNet]]
+  }
+}
+
 set gates 0
 set leaf_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
+foreach driver $drivers {
+  lassign $driver inst net
   set registers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -235,14 +270,14 @@ foreach inst [$block getInsts] {
   } else {
     set master ""
   }
-  if {$master ne ""} {
+  if {$master ne "" && [string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster [[ord::get_db] findMaster $master]
   }
   incr gates
 }
 global_connect
 legalize -max_displacement {150 150}
-puts "$gates gates drive $leaf_buffers leaf buffers"
+puts "$gates gates and stand-ins ($stand_ins) drive $leaf_buffers leaf buffers"
 puts "[llength $top_sinks] sinks on the register subtree"
 
 # The tree builder builds the register subtree to the gates and the free
@@ -345,7 +380,8 @@ foreach pass {1 2} {
 # clock arrival. Setup is repaired with 20 ps and hold with 10 ps to spare
 # at both corners. The timing repair keeps every buffer, since removing one
 # can lengthen a net past its slew limit (a tile's output across the die
-# reached 650 ps).
+# reached 650 ps), and clones no gate, since it cloned the register
+# subtree's root buffer.
 
 read_top_constraints
 estimate_parasitics -placement
@@ -354,7 +390,8 @@ report_clocks $dir/reports/11_cts_clock_before_repair.rpt
 report_hierarchy_skew $dir/reports/11_cts_skew_before_repair.rpt
 
 repair_design
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 60
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_buffer_removal \
+  -skip_gate_cloning -max_buffer_percent 60
 legalize -max_displacement {150 150}
 estimate_parasitics -placement
 repair_design -slew_margin 10

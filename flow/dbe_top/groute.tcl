@@ -77,7 +77,8 @@ global_route -end_incremental -congestion_report_file $dir/reports/12_congestion
 # slew limit. Slews are repaired once more after it, where the hold buffers
 # now stand.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_buffer_removal \
+  -skip_gate_cloning
 global_route -start_incremental
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_timing.rpt
