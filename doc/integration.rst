@@ -22,29 +22,24 @@ Nanay-DBE Density Bias Engine (the specification), and the ports, the ring
 commands and the status word in Nanay-DBE Interface. These notes give what
 the chip needs to place, supply, clock, time and test the macro.
 
-The macro is not signed off. The tile's sign-off passes. The top's routed
-layout, from which the figures of section 10 come, misses setup on
-``m_dose_tready``, hold on scan shift paths, clock slew and skew, data slew
-and two grid via rules, and its static IR drop has not been measured yet. The
-top is being laid out again on the outline of section 2, so every figure of
-section 10 will change.
+The macro is not signed off. The tile's sign-off passes. The figures of
+section 10 come from the top's routed layout of run ``top_g``, whose open
+items the README lists with their figures.
 
 2. Outline
 ==========
 
 The macro is a rectangle twice as wide as it is tall. The specification
 derives its size from the measured cell areas at 54% utilization (section
-8.3). The earlier layout kept a taller spine and reached 47.9%, and the next
-layout takes the outline at 54%. Both are given below.
+8.3).
 
 .. table:: Outlines
 
    ==============  ===========================  ==========================================
    Level           Die                          Source
    ==============  ===========================  ==========================================
-   ``dbe_tile``    50.868 x 70.470 um           run ``tile_signoff``, final layout
-   ``dbe_top``     527.040 x 263.520 um         run ``top_final``, earlier layout at 47.9%
-   ``dbe_top``     about 496.8 x 248.4 um       outline at 54%, being laid out
+   ``dbe_tile``    50.868 x 70.470 um           run ``tile_signoff_f``, final layout
+   ``dbe_top``     496.800 x 248.400 um         run ``top_g``, final layout at 54.0%
    ==============  ===========================  ==========================================
 
 The tiles are placed inside the macro. The chip places ``dbe_top`` alone,
@@ -54,23 +49,22 @@ and needs the tile's views only to time or check the macro flat.
 =======
 
 Every signal pin stands on the die edge of its interface, as the following
-table shows for the earlier layout (run ``top_final``). Offsets are along
-the edge, from the die's south-west corner. Pins keep their edge and order in
-the new layout, and their offsets will change with the outline.
+table shows (run ``top_g``). Offsets are along the edge, from the die's
+south-west corner.
 
-.. table:: Pin map of ``dbe_top`` (run ``top_final``, earlier layout)
+.. table:: Pin map of ``dbe_top`` (run ``top_g``)
 
    =======  =====  ======  ========================================================  ==================
    Edge     Layer  Pins    Ports                                                     Offset, um
    =======  =====  ======  ========================================================  ==================
-   west     M4     37      ``s_pix_tdata[31:0]``, ``s_pix_tvalid``,                  114.492 to 149.052
+   west     M4     37      ``s_pix_tdata[31:0]``, ``s_pix_tvalid``,                  106.908 to 141.468
                            ``s_pix_tready``, ``s_pix_tlast``, ``s_pix_tuser``
-   east     M4     165     ``m_dose_tdata[159:0]``, ``m_dose_tvalid``,               84.540 to 179.004
+   east     M4     165     ``m_dose_tdata[159:0]``, ``m_dose_tvalid``,                76.956 to 171.420
                            ``m_dose_tready``, ``m_dose_tlast``, ``m_dose_tuser``
-   south    M7     10      ``clk``, ``rst_n``, ``expose_en``, ``ring_clk``,          260.624 to 265.808
+   south    M7     10      ``clk``, ``rst_n``, ``expose_en``, ``ring_clk``,          243.344 to 248.528
                            ``ring_rst_n``, ``ring_sdi``, ``ring_sdo``,
                            ``ring_shift``, ``ring_update``, ``scan_en``
-   south    M7     176     ``scan_in[87:0]``, ``scan_out[87:0]``                     21.200 to 505.808
+   south    M7     176     ``scan_in[87:0]``, ``scan_out[87:0]``                      12.560 to 482.064
    =======  =====  ======  ========================================================  ==================
 
 ``clk`` stands at the middle of the south edge, where the macro's tree
@@ -250,27 +244,23 @@ Interface, section 6).
 =================================
 
 The figures that follow from a layout are collected in the two tables
-below, each with the run whose reports give it. Runs ``top_final`` and
-``top_signoff`` are the earlier layout of the top (527.040 x 263.520 um,
-47.9%), and every figure of the top will change with the next layout. The
-hand-off views of both levels were written from the final databases of runs
-``tile_signoff`` and ``top_final`` by ``make handoff``. Clock arrivals count
-from the clock pin, with the tiles' insertion delay from their views.
+below, each with the run whose reports give it. The hand-off views of both
+levels were written from the final databases of runs ``tile_signoff_f`` and
+``top_g`` by ``make handoff``. Clock arrivals count from the clock pin, with
+the tiles' insertion delay from their views.
 
 .. table:: Clock and timing figures by corner
 
    ===================================================  ===================  ===================  ==============================
    Figure                                               SS                   FF                   Run
    ===================================================  ===================  ===================  ==============================
-   Tile insertion delay, earliest to latest register    171.8 to 221.0 ps    94.1 to 125.5 ps     ``tile_signoff``, tile views
-   Tile skew                                            74.4 ps              44.5 ps              ``tile_signoff``
-   Clock arrival, branch means                          753.9 to 791.1 ps    360.9 to 384.2 ps    ``top_final``
-   Macro skew across the hierarchy, on the tile views   138.4 ps             80.7 ps              ``top_final``
-   Macro skew across the hierarchy, flat                145.6 ps             108.6 ps             ``top_final``, flat timing
-   ``clk`` tree path in the macro's Liberty, min, max   396.2, 745.4 ps      325.1, 314.5 ps      ``top_final``, hand-off
-   ``ring_clk`` tree path in the Liberty, min, max      76.8, 99.8 ps        44.4, 60.7 ps        ``top_final``, hand-off
-   Worst setup slack, functional mode                   -137.2 ps                                 ``top_signoff``
-   Worst hold slack                                     -17.6 ps             -33.9 ps             ``top_signoff``
+   Tile insertion delay, earliest to latest register    155.8 to 208.7 ps    86.3 to 131.1 ps     ``tile_signoff_f``, tile views
+   Tile skew                                            35.0 ps                                   ``tile_signoff_f``
+   Clock arrival, branch means                          689.9 to 709.9 ps    345.9 to 358.9 ps    ``top_g``
+   Macro skew across the hierarchy, on the tile views   63.5 ps              42.8 ps              ``top_g``
+   Macro skew across the hierarchy, flat                79.3 ps              73.9 ps              ``top_g``, flat timing
+   ``clk`` tree path in the macro's Liberty, min, max   563.1, 459.7 ps      330.0, 283.8 ps      ``top_g``, hand-off
+   ``ring_clk`` tree path in the Liberty, min, max      70.2, 82.5 ps        44.6, 54.2 ps        ``top_g``, hand-off
    ===================================================  ===================  ===================  ==============================
 
 The layout also fixes the following figures.
@@ -280,16 +270,15 @@ The layout also fixes the following figures.
    ==================================  ===================================  ==============================
    Figure                              Value                                Run
    ==================================  ===================================  ==============================
-   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``top_final``, hand-off
-   Longest scan chain, tile            330 flops                            ``tile_signoff``
-   Longest scan chain, top's own       321 flops                            ``top_final``
-   ``VDD`` and ``VSS`` bumps           51 and 52                            ``top_final``, bump map
+   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``top_g``, hand-off
+   Longest scan chain, top's own       321 flops                            ``top_g``
+   ``VDD`` and ``VSS`` bumps           38 and 38                            ``top_g``, bump map
    ==================================  ===================================  ==============================
 
 The clock tree paths of the macro's Liberty are as ``write_timing_model``
-wrote them. At FF its minimum exceeds its maximum, which has not been
-explained, so the flat figures above are the ones to plan the chip's tree
-with.
+wrote them. At both corners its minimum exceeds its maximum, which has not
+been explained, so the flat figures above are the ones to plan the chip's
+tree with. The sign-off slack of the macro is given in the README.
 
 11. Views
 =========

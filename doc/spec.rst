@@ -597,8 +597,8 @@ tree of BUFx16f buffers on M6 and M7 under a non-default rule of double
 spacing at the layers' minimum width: from the center to two nodes two
 column pitches west and east, to four nodes between the columns of each
 pair, and from each node to a buffer 2 um in front of each of its four tile
-pins. Every tile pin is thus at
-the same wire length from the center (246.6 um), and the tile subtree is
+pins. Every tile pin is thus at the same wire length from the center (246.6
+um), and the tile subtree is
 about 180 ps long at SS on that wire. The kit allows only the widths 0.032,
 0.16, 0.288, 0.416 and 0.544 um on M6 and M7, so a double-width rule would
 break the width rules.
@@ -608,12 +608,43 @@ SRAM clock pins. It begins with one chain of buffers at the spine center,
 which holds all of the delay that brings the top's registers to the mean
 arrival of the tiles' registers. Because the chain is common to every top
 register, paths between top registers keep its common-path credit. Below the
-chain the tree is built by the tree builder, with one buffer level below every
-clock gate, and the gates' branches are then balanced against the free
-registers. Each SRAM's clock pin (about 25 fF) has a buffer of its own on
+chain the tree builder builds the tree to the clock gates and to buffers that
+stand in the place of a gate for the free registers, in groups of at most 48
+within 150 um. Below each gate or stand-in the flow builds one level of leaf
+buffers, each for at most 16 registers within 60 um. The branches are
+balanced at the gates and stand-ins, then at each leaf, and the two subtrees
+are aligned last. Each SRAM's clock pin (about 25 fF) has a buffer of its own on
 the register leaf nearest to it. The tree is built with clock wires
 estimated on M5, and the chain is set again on global-route parasitics.
 
+The tile's tree has four levels below its clock pin: a buffer at the pin, a
+branch buffer for each group of at most eight clock gates, the gate, and one
+leaf buffer for about 12 registers. The tile's flow sizes each gate to the
+leaves that it drives (``ICGx8DC`` for three or four, ``ICGx4`` for two). The
+registers that no gate serves hang on a buffer in the place of a gate. Every
+output port is driven by a buffer or inverter at its pin. The tile's clock
+figures are given below, from its views (clock tree path, rise, with 5%
+derates) and from sign-off.
+
+.. table:: Tile clock (run ``tile_signoff_f``)
+
+   ==============================  ==========  ==========  ==========
+   Figure                          SS          TT          FF
+   ==============================  ==========  ==========  ==========
+   Clock tree path, min            155.8 ps    111.0 ps    86.3 ps
+   Clock tree path, max            208.7 ps    159.2 ps    131.1 ps
+   Mean register latency           188.0 ps    138.1 ps    110.1 ps
+   ==============================  ==========  ==========  ==========
+
+The skew among the tile's registers is 35.0 ps in sign-off (run
+``tile_signoff_f``), above its 25 ps share of the budget below.
+
+The skew across the hierarchy is budgeted as follows and checked at SS and FF
+by the flat timing report.
+
+.. table:: Skew budget across the hierarchy
+
+   ===================================  =================
    Term                                 Budget
    ===================================  =================
    Top subtree skew                     at most 30 ps
@@ -632,9 +663,9 @@ registers (the west pin register, the east output stage, ``expose_q`` and
 the ring ports) are clocked within the port-skew limit of the mean arrival,
 from which every port budget counts. Clock-pin slew is at most 60 ps at TT,
 as sign-off judges it. The constraints set no clock-path slew limit. An ICGx1
-gate meets 60 ps up to about 13 flop clock pins, so the buffer level below
-each gate carries its group, and a gate that still drives more than 10 pins
-is sized to ICGx4 (up to 28) or ICGx8DC. The gate's clock leads its registers by the
+gate meets 60 ps up to about 13 flop clock pins, so the leaf level below
+each gate carries its group, and a gate that drives two leaves is sized to
+ICGx4 and one that drives more to ICGx8DC. The gate's clock leads its registers by the
 gate and that buffer, and this lead is counted in the ``ctl_advance`` and
 advance budgets.
 
@@ -643,12 +674,36 @@ advance budgets.
 9.2 Power
 ---------
 
-The skew across the hierarchy is budgeted as follows and checked at SS and FF
-by the flat timing report.
+The supplies are fed at bumps on M9, about 40 um apart and closer over the
+SRAM block, as listed in the bump map of the sign-off configuration. The top
+has M1 and M2 rails and M5 straps in the spine, M5 straps over the SRAMs' M4
+supply stripes, and a mesh of M6, M7, M8 and M9 straps over the whole core
+that drops to the tiles' M5 pins and to the SRAMs' straps. Every via stack
+then lands on a strap of each layer, so no M6 or M7 pad is wider than its
+layer's width rule. Each SRAM draws 10 mW.
 
-.. table:: Skew budget across the hierarchy
+.. table:: Top grid
 
-   ===================================  ==========
+   =======  ==========  =========  =========  ========================
+   Layer    Direction   Width      Pitch      Vias to the layer below
+   =======  ==========  =========  =========  ========================
+   M1, M2   rails       0.018 um   0.54 um    M1 to M2
+   M5       vertical    0.12 um    2.16 um    M2 to M5 stacks
+   M6       horizontal  0.288 um   8.0 um     cut pitch 0.078 um
+   M7       vertical    0.544 um   8.0 um     cut pitch 0.078 um
+   M8       horizontal  1.6 um     8.0 um     cut pitch 0.078 um
+   M9       vertical    1.6 um     8.0 um     cut pitch 0.114 um
+   =======  ==========  =========  =========  ========================
+
+The cut pitches keep the via arrays at the cut spacing that the kit's rules
+ask (45 nm on V6 and V7, 57 nm on V8). Rows and the SRAM grid keep a halo of
+1 um around every macro, so each band keeps 3.5 um of rows and the central
+channel 14.2 um. The keep-out holds no rows. The static IR drop limit of 2% per rail is shared as
+0.4% inside the tile and 1.6% in the top.
+
+9.3 Test
+--------
+
 Every flop is an ``SDFH`` scan flop after the floorplan. Chains are stitched by
 location after placement, hold at most 400 flops, never mix ``clk`` and
 ``ring_clk``, and never end on a synchronizer's first stage. The tile has 5

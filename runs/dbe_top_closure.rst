@@ -122,7 +122,99 @@ register subtree. The ring clock had no tree in this run (428 ps of slew at
 57 ring registers), since the tree builder was given only the register
 subtree's net, and it is now given ``ring_clk`` too.
 
-5. Not done
+5. Hold repair on the routed top
+================================
+
+The extracted top of run ``top_e`` missed hold by 10.4 ps at FF and setup by
+53.4 ps at SS before the repair stage (``14_eco_before`` report). The stage
+repaired 73 slew violations (109 buffers, on the ring clock that had no tree)
+and 53 hold endpoints (58 buffers), 173 cells in all, whose 306 nets lost
+their wires before an incremental global route. Its detailed route then
+reported 166,000 markers at 20% of its first iteration and 427,000 at 40%,
+and stopped on signal 11::
+
+    Completing 20% with 166239 violations.
+    Completing 40% with 427152 violations.
+
+A second trial, with the global route's layers and adjustment set before the
+incremental global route, reached the same counts and was stopped. Such
+counts are those of routing every net again against the kept wires, but the
+cause was not established. The stage stands apart from the chain as
+``make top-eco``, and hold is left to the repair before routing.
+
+6. Run on the rebuilt tile
+==========================
+
+Run ``top_f`` is the same flow on the views of the rebuilt tile (run
+``tile_signoff_f``: port cells at every output and an insertion of 188 ps at
+SS). The top was rebuilt from synthesis, since the views are part of its
+synthesis stamp. Detailed route converged to no violation in its eighth
+iteration (3,984 markers after the first).
+
+.. table:: Top at each stage of run ``top_f``
+
+   ============  ========  =========  ========  ==========  ==========
+   Stage         WNS ps    TNS ps     Hold ps   Skew SS ps  Skew FF ps
+   ============  ========  =========  ========  ==========  ==========
+   11_cts        -0.9      -0.9       9.7       70.0        62.4
+   12_groute     19.8      0.0        9.8       72.7        72.9
+   final         -22.8     -52.4      -39.8     85.5        53.1
+   ============  ========  =========  ========  ==========  ==========
+
+The final figures are from the extracted SPEF. The worst setup path is a
+tile's ``scan_out`` through the top's output buffer to its port (-22.8 ps):
+the tile's view gives 438 ps at the 26.5 fF of the wire to the south edge,
+and the port buffer 157 ps. The worst hold paths are the pixel and scan
+inputs into the west pin register (-39.8 ps at FF). That register's branch
+was brought to the mean at SS by 15 buffers, and at FF it is clocked 85 ps
+after the mean arrival from which the input budgets count. Repair after
+global route had met hold with 9.8 ps to spare on estimated parasitics. The
+own checks on the final layout of run ``top_f`` give the following.
+
+.. table:: Flat timing across the hierarchy, run ``top_f`` (``make check-flat``)
+
+   ===========  =========  =========  ==========================================
+   Figure       SS         FF         Worst end
+   ===========  =========  =========  ==========================================
+   Setup        -11.8 ps              write data of SRAM A from ``segment``
+   Hold                    -17.1 ps   ``u_stream_in.pin_skid_q`` scan input
+   Stall        +9.9 ps    +399.2 ps  tile 14's window gate enable
+   Skew         101.3 ps   90.8 ps    28,598 ``clk`` registers
+   ===========  =========  =========  ==========================================
+
+Against the previous layout (run ``top_final``), flat setup went from -162.0
+to -11.8 ps, stall slack from -35.1 to +9.9 ps, hold from -33.9 to -17.1 ps,
+and skew from 145.6 and 108.6 ps to 101.3 and 90.8 ps.
+
+7. Free registers behind stand-ins
+==================================
+
+In run ``top_f`` the free registers hung on leaves of the tree builder's
+register subtree. Those leaves were early, and each took a chain of up to 15
+balance buffers to reach the mean at SS. Such a chain scales from SS to FF
+unlike the gated branches it was matched to, so that at FF the west pin
+register came 85 ps after the mean. Run ``top_g`` puts the free registers,
+in groups of at most 48 within 150 um, behind buffers that stand in the
+place of a gate, each with its own leaf level, so that every branch of the
+register subtree has the same levels. Repair also no longer clones gates,
+since in run ``top_f`` it cloned the register subtree's root buffer.
+
+.. table:: Top at each stage of run ``top_g``
+
+   ============  ========  =========  ========  ==========  ==========
+   Stage         WNS ps    TNS ps     Hold ps   Skew SS ps  Skew FF ps
+   ============  ========  =========  ========  ==========  ==========
+   11_cts        -4.5      -12.8      -11.9     54.3        61.9
+   12_groute     3.6       0.0        -12.9     39.3        39.1
+   final         -0.5      -0.5       -37.0     63.5        42.8
+   ============  ========  =========  ========  ==========  ==========
+
+The extracted hold figure is the worst of SS and FF. The balance added 537
+buffers in the tree step, against 200 in run ``top_f``, and the registers'
+mean arrival at SS rose to about 720 ps. Detailed route converged to no
+violation (4,063 markers after its first iteration).
+
+8. Not done
 ===========
 
 The run on the rebuilt tile's views, its detailed route and sign-off are

@@ -39,3 +39,13 @@ top_e_groute,dbe_top,12_groute,-52.3,-706.1,-2.6,0,,,,dbe_top_closure.rst
 tile_cts_f1,dbe_tile,8_cts branches by median quarters (gate clock slew 62.7 ps at TT; stopped in detailed route),10.7,0.0,15.0,,,,,dbe_tile_route.rst
 tile_route_f,dbe_tile,final (SIGNOFF FAIL: grid and ir on 20 cells without supply),66.6,0.0,12.8,0,0,2007.5,16014,dbe_tile_route.rst
 tile_signoff_f,dbe_tile,final (SIGNOFF PASS),66.6,0.0,12.8,0,0,2007.5,16014,dbe_tile_signoff.rst
+top_e_eco,dbe_top,14_eco on the routed top (detailed route diverged; signal 11),-53.4,-791.3,-10.4,,,,,dbe_top_closure.rst
+top_f_cts,dbe_top,11_cts on the rebuilt tile,-0.9,-0.9,9.7,,,,,dbe_top_closure.rst
+top_f_groute,dbe_top,12_groute,19.8,0.0,9.8,0,,,,dbe_top_closure.rst
+top_f_droute,dbe_top,13_droute 8 iterations,,,,0,0,,,dbe_top_closure.rst
+top_f_final,dbe_top,final (extracted),-22.8,-52.4,-39.8,0,0,,,dbe_top_closure.rst
+top_f_signoff,dbe_top,final (SIGNOFF FAIL),-23.9,,-40.1,0,0,2038.3,,dbe_top_closure.rst
+top_g_cts,dbe_top,11_cts free registers behind stand-ins,-4.5,-12.8,-11.9,,,,,dbe_top_closure.rst
+top_g_groute,dbe_top,12_groute,3.6,0.0,-12.9,0,,,,dbe_top_closure.rst
+top_g_droute,dbe_top,13_droute,,,,0,0,,,dbe_top_closure.rst
+top_g_final,dbe_top,final (extracted),-0.5,-0.5,-37.0,0,0,,,dbe_top_closure.rst

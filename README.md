@@ -61,15 +61,14 @@ branches.
 
 ## Outline and RTL freeze
 
-The RTL is frozen at the commit that adds the pin register (DR-20), with the
-outline that the specification derives from its measured cell areas in
-section 8.3: the tile 50.868 x 70.470 um (3,584.7 um2, 57.8% at floorplan)
-and the top 527.040 x 263.520 um (138,885.6 um2), twice as wide as it is
-tall. At 54% the top's own cells, the tiles and the SRAMs would need a die
-248.3 um tall, which leaves bands of about 4.4 um above and below the SRAM
-block. The outline keeps the spine of about 120 um that the design review
-asks for (DR-12), so the top starts at 47.9%, an open item. Both die areas
-stand as goals (`die_area_um2`) in the sign-off configurations.
+The RTL is frozen at the commit that adds the pin register (DR-20). The
+outline is derived from its measured cell areas in section 8.3 of the
+specification and stands as a goal on die area in the locked limits: the tile
+50.868 x 70.470 um (3,584.7 um2 against 3,585.0, 57.8% at floorplan) and the
+top 496.800 x 248.400 um (123,405 um2 against 123,500, 54.0% at floorplan),
+twice as wide as it is tall. The 103 um spine between the tile rows holds the
+2 x 2 SRAM block with bands of 4.3 and 4.7 um and a 16.2 um central channel,
+where the advance logic and the root of the clock tree stand.
 
 ## Layout of the repository
 
