@@ -104,12 +104,58 @@ ring clock's period over the whole run::
 The bench needs a workload run whose table load uses the 10 ns ring clock.
 Until then the top's power and static IR drop are not measured.
 
-5. Not done
+5. Runs at 54%
+==============
+
+``signoff run signoff/dbe_top.toml`` ran in full on the routed tops of runs
+``top_f`` and ``top_g`` (layout records in ``dbe_top_closure.rst``), on the
+views of the rebuilt tile (run ``tile_signoff_f``). Run ``top_g`` was made
+with ``--record``, which wrote its figures to ``runs/signoff.csv``.
+
+.. table:: Sign-off of the top at 54% (timing figures at their worst corner)
+
+   ===========================  ==============  ==============  ==============
+   Figure                       ``top_signoff`` ``top_f``       ``top_g``
+   ===========================  ==============  ==============  ==============
+   Die area                     138,885.6 um2   123,405 um2     123,405 um2
+   Setup, functional, SS        -137.2 ps       -11.8 ps        +2.1 ps
+   Output setup, SS             -72.3 ps        -23.9 ps        met
+   Hold, worst corner           -33.9 ps        -40.1 ps        -37.8 ps
+   Port skew, SS                53.3 ps         45.3 ps         met
+   Clock-pin slew, TT           222.2 ps        101.6 ps        met
+   Data slew pins, SS           62              30              55
+   DRC, judged rules            3,699 markers   none            none
+   Static IR drop, VDD          not measured    met             1.07%
+   Power, TT                    not measured    127.0 mW        130.4 mW
+   Checks passed                20              25              25
+   ===========================  ==============  ==============  ==============
+
+Both runs gave SIGNOFF FAIL. In run ``top_g`` the checks ``drc``, ``clocks``
+and ``slack`` failed on rows of ``signoff/pending`` whose items now pass
+(the two grid rules, port skew, clock-pin slew, setup at SS and TT, and the
+functional ``scan_out``), which the command asks to remove::
+
+    fail pending/rule/M6.W.2: nothing fails under the pending row
+         dbe_top:drc:rule/M6.W.2: remove the row
+
+The rows are removed, and the failures that remain are hold and data slew,
+each listed with its figure. The DRC ran on 250 of the die's 1,250 windows
+that the command draws. IR drop is 1.07% on VDD and 0.99% on VSS against
+1.6%. The power and IR figures rest on the SRAM's Liberty and the tile's own
+run, so they are estimates.
+
+The worst hold paths are a scan input into the west pin register (-37.8 ps
+at SS) and scan shift paths into window and line-store registers (-18 to
+-25 ps). Repair after global route met hold on estimated wires in run
+``top_f`` and missed it by 12.9 ps in run ``top_g``, and extraction took up
+to 50 ps from it. The data slew misses lie on line-store gates and the
+output skid's data inputs, on routed wires longer than the estimates.
+
+6. Not done
 ===========
 
-No hold ECO was run on the routed top, and the grid's via stacks were not
-changed, so the hold and DRC misses stand as in the first run. The clock
-tree's latency (about 800 ps at SS, set by the tiles' 221 ps insertion plus
-the top's tree to their pins) costs about 80 ps of derate on every port
-path; a tree that delays the tiles less than the other branches would lower
-it, and has not been tried.
+The hold and slew repair on the routed database diverged in detailed route
+(``dbe_top_closure.rst``, section 5), so no repair after routing was applied.
+A run with 30 ps of hold margin and 20% of slew margin before routing is the
+next step. No run has checked the items with ``--only`` after the rows were
+removed.

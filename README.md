@@ -12,17 +12,20 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 
 **Status: not signed off.** The tile, `dbe_tile`, is signed off: its full
 `signoff` run on the frozen RTL gives SIGNOFF PASS (run `tile_signoff_f`, with
-output port cells at the pins and a clock tree of four levels). The
-top, `dbe_top`, is routed to GDS at full size with no router violation, and
-its full `signoff` run in both modes at SS, TT and FF gives SIGNOFF FAIL (run
-`top_signoff`): function, equivalence, crossings, placement, routing, LVS,
-grid and constraints pass, while setup on `m_dose_tready` (-137.2 ps at SS),
-hold on scan shift paths (-33.9 ps at FF), clock-pin slew at TT, port skew,
-data slew and two DRC rules in the grid's via stacks miss. The project's flat
-timing across the hierarchy fails too (skew 145.6 ps at SS). Every miss stands
-in `signoff/pending` with its figure, and `runs/dbe_top_signoff.rst` gives
-the causes. The figures below come from the runs named in the table and
-recorded in `runs/`, made on commits c166794 to this README's commit.
+output port cells at the pins and a clock tree of four levels). The top,
+`dbe_top`, is routed to GDS at 54% on the outline of the specification with
+no router violation. Its full `signoff` run in both modes at SS, TT and FF
+(run `top_g`) passes 25 checks, among them function, equivalence, placement,
+routing, LVS, DRC, grid, IR drop, power, clocks and constraints. It gave
+SIGNOFF FAIL on rows of `signoff/pending` whose items now pass, and the rows
+are removed. What remains is hold on scan input and shift paths (-37.8 ps at
+SS) and data slew on 55 pins (worst 361.7 ps against 320 ps), each in
+`signoff/pending` with its figure. The project's flat timing across the
+hierarchy meets skew (79.3 ps at SS, 73.9 ps at FF) and stall slack, and
+misses setup by 15.8 ps and hold by 15.2 ps. `runs/dbe_top_closure.rst` and
+`runs/dbe_top_signoff.rst` give the causes. The top's figures below come from
+runs made on commit 1b4adeb, the tile's on commit 4bf90dd, and the others
+from the runs named in the table, recorded in `runs/`.
 
 ## Targets
 
@@ -31,26 +34,29 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
-| Core clock at SS after the clock tree | no negative slack | top WNS -137.2 ps extracted, `m_dose_tready` into the output register's data multiplexer | `top_signoff` | open |
+| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps, top +2.1 ps | `tile_signoff_f`, `top_g` | met |
+| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps, top -37.8 ps at SS (scan input and shift paths) | `tile_signoff_f`, `top_g` | top open |
+| Data slew | at most 320 ps | top: 55 pins over, worst 361.7 ps at SS | `top_g` | open |
 | Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Stall and exposure-enable paths, flat across the hierarchy | one cycle | -35.1 ps at SS into a top window gate, -1.0 ps into tile 15 | `make check-flat` on `top_final` | open |
-| SLVT share | at most 28% of cells | tile 0.3%, top 7.0% (final layouts) | floorplan check | met |
-| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation | met |
-| Control outputs after reset | never unknown | all known | four-state reset simulation | met |
-| Clock skew across the hierarchy | at most 100 ps | 145.6 ps at SS, 108.6 ps at FF, flat (138.4 and 80.7 ps on the tile views) | `make check-flat` on `top_final` | open |
-| Starting utilization | 54% top, 58% tile | top 47.9%, tile 57.8% | floorplan check | top open |
+| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +11.7 ps at SS into tile 14's window gate | `make check-flat` on `top_g` | met |
+| Setup and hold, flat across the hierarchy | no negative slack | setup -15.8 ps at SS (configuration into tile 15), hold -15.2 ps at FF | `make check-flat` on `top_g` | open |
+| Clock skew across the hierarchy | at most 100 ps | 79.3 ps at SS, 73.9 ps at FF, flat | `make check-flat` on `top_g` | met |
+| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | met | `top_g` | met |
+| SLVT share | at most 28% of cells | tile 0.2%, top 6.4% (final layouts) | floorplan check | met |
+| Scan chains | at most 400 flops | tile 330, top 321 | `tile_signoff_f`, `top_g` | met |
+| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
-| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 18,396 placed with tree and repair buffers | `top_final` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%; top see `top_signoff` | `tile_signoff_f`, `top_signoff` | tile met |
-| Setup and hold at SS and FF in every mode, extracted | no negative slack | tile setup +66.6 ps, hold +12.8 ps; top setup -137.2 ps, hold -33.9 ps | `tile_signoff_f`, `top_signoff` | tile met, top open |
+| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 16,992 placed with tree and repair buffers | `top_g` | planned size corrected |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.07% | `tile_signoff_f`, `top_g` | met |
+| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both runs | met |
 | Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `tile_signoff_f` | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL | `top_signoff` | open |
-| Die area | the outline at RTL freeze | tile 3,584.7 um2, top 138,885.6 um2 | `goals` of both runs | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; hold and data slew open | `top_g` | open |
 
-Timing figures of the top rest on the SRAM's typical-only Liberty view (with a
-10% derate) and on abstract tile views, so they are estimates.
+Timing, power and IR figures of the top rest on the SRAM's typical-only
+Liberty view (with a 10% derate) and on abstract tile views, so they are
+estimates. The top draws 130.4 mW at TT on the workload (run `top_g`).
 
 Mutants: every mutant drawn by the sign-off command is caught, at the top 30
 of 30 and 20 of 20 in control logic. An inverted SRAM clock gives the same
@@ -101,7 +107,8 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make tile-signoff`, `make top-signoff` | `signoff run` on a final level |
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
-| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); takes hours and runs outside CI |
+| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); takes hours and runs outside CI, and has not yet run end to end in one go |
+| `make top-eco` | hold and slew repair on the routed top, apart from the chain; its detailed route diverged in both trials (`runs/dbe_top_closure.rst`) |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
 | `make handoff-check`, `make handoff-check-faults` | the hand-off views against the final databases in the build, and the check on its planted bad manifests |
