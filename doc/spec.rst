@@ -599,7 +599,9 @@ column pitches west and east, to four nodes between the columns of each
 pair, and from each node to a buffer 2 um in front of each of its four tile
 pins. Every tile pin is thus at the same wire length from the center (246.6
 um), and the tile subtree is
-about 180 ps long at SS on that wire. The kit allows only the widths 0.032,
+about 180 ps long at SS on that wire by estimate. On the routed top of run
+``top_f`` it takes 210 ps from the center buffer to a tile pin, beside the
+85 ps of two buffers that align the two subtrees. The kit allows only the widths 0.032,
 0.16, 0.288, 0.416 and 0.544 um on M6 and M7, so a double-width rule would
 break the width rules.
 

@@ -45,7 +45,8 @@ The table gives each target of the specification against the measured result.
 | Clock skew across the hierarchy | at most 100 ps | 79.3 ps at SS, 73.9 ps at FF, flat | `make check-flat` on `top_g` | met |
 | Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | met | `top_g` | met |
 | SLVT share | at most 28% of cells | tile 0.2%, top 6.4% (final layouts) | floorplan check | met |
-| Scan chains | at most 400 flops | tile 330, top 321 | `tile_signoff_f`, `top_g` | met |
+| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `tile_signoff_f`, `top_g` | met |
+| Control outputs after reset | never unknown | all known | four-state reset simulation | met |
 | Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
 | Top's own cells | about 14,000 (planned) | 8,864 synthesized, 16,992 placed with tree and repair buffers | `top_g` | planned size corrected |
