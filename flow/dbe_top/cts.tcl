@@ -377,11 +377,12 @@ foreach pass {1 2} {
 # Repair with the built trees
 # ----------------------------------------------------------------------------
 # The SDC is read again so that the port budgets count from the trees' mean
-# clock arrival. Setup is repaired with 20 ps and hold with 10 ps to spare
-# at both corners. The timing repair keeps every buffer, since removing one
-# can lengthen a net past its slew limit (a tile's output across the die
-# reached 650 ps), and clones no gate, since it cloned the register
-# subtree's root buffer.
+# clock arrival. Setup is repaired with 20 ps and hold with 30 ps to spare
+# at both corners, since extraction of the routed top took up to 50 ps of
+# hold from the estimates (runs top_f and top_g). The timing repair keeps
+# every buffer, since removing one can lengthen a net past its slew limit (a
+# tile's output across the die reached 650 ps), and clones no gate, since it
+# cloned the register subtree's root buffer.
 
 read_top_constraints
 estimate_parasitics -placement
@@ -390,7 +391,7 @@ report_clocks $dir/reports/11_cts_clock_before_repair.rpt
 report_hierarchy_skew $dir/reports/11_cts_skew_before_repair.rpt
 
 repair_design
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_buffer_removal \
+repair_timing -setup -hold -setup_margin 20 -hold_margin 30 -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning -max_buffer_percent 60
 legalize -max_displacement {150 150}
 estimate_parasitics -placement

@@ -72,19 +72,20 @@ global_route -start_incremental
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_design.rpt
 
-# Setup is repaired with 20 ps to spare, as after the tree. The timing
-# repair keeps every buffer, since removing one can lengthen a net past its
-# slew limit. Slews are repaired once more after it, where the hold buffers
-# now stand.
+# Setup is repaired with 20 ps and hold with 30 ps to spare, as after the
+# tree. The timing repair keeps every buffer, since removing one can
+# lengthen a net past its slew limit. Slews are repaired once more after it,
+# where the hold buffers now stand, with 20% to spare, since the routed top
+# broke the limit by up to 13% on nets that met it here.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_buffer_removal \
+repair_timing -setup -hold -setup_margin 20 -hold_margin 30 -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning
 global_route -start_incremental
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_timing.rpt
 
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 global_route -start_incremental
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_final.rpt
