@@ -214,8 +214,35 @@ buffers in the tree step, against 200 in run ``top_f``, and the registers'
 mean arrival at SS rose to about 720 ps. Detailed route converged to no
 violation (4,063 markers after its first iteration).
 
-8. Not done
+8. Margins before routing
+=========================
+
+Extraction took up to 50 ps of hold from the global-route estimates (run
+``top_f``: +9.8 ps at global route, -39.8 ps extracted) and up to 13% of
+slew (run ``top_g``: 361.7 ps on nets that met 320 ps at global route). Run
+``top_h`` repairs hold with 30 ps and slews with 20% to spare after the tree
+and after global route, on the same placement.
+
+.. table:: Top at each stage of run ``top_h``
+
+   ============  ========  =========  ========  ==========  ==========
+   Stage         WNS ps    TNS ps     Hold ps   Skew SS ps  Skew FF ps
+   ============  ========  =========  ========  ==========  ==========
+   11_cts        -2.2      -4.3       -2.1      54.3        62.0
+   12_groute     7.2       0.0        -8.1      35.0        37.4
+   final         -1.2      -2.2       -21.8     55.1        34.7
+   ============  ========  =========  ========  ==========  ==========
+
+Repair did not reach its hold margin at global route (-8.1 ps), but the
+extracted hold improved from -37.0 to -21.8 ps, and the flow's final report
+shows two pins over the slew limit (worst 324.8 ps), against 55 in run
+``top_g``. Detailed route converged to no violation (4,897
+markers after its first iteration).
+
+9. Not done
 ===========
 
-The run on the rebuilt tile's views, its detailed route and sign-off are
-recorded separately when made.
+``make signoff`` has not yet run from an empty build folder in one go: the
+tile and the top were built stage by stage, and the top's sign-off runs are
+recorded in ``dbe_top_signoff.rst``. The repair on the routed database is not
+applied (section 5).

@@ -49,3 +49,8 @@ top_g_cts,dbe_top,11_cts free registers behind stand-ins,-4.5,-12.8,-11.9,,,,,db
 top_g_groute,dbe_top,12_groute,3.6,0.0,-12.9,0,,,,dbe_top_closure.rst
 top_g_droute,dbe_top,13_droute,,,,0,0,,,dbe_top_closure.rst
 top_g_final,dbe_top,final (extracted),-0.5,-0.5,-37.0,0,0,,,dbe_top_closure.rst
+top_g_signoff,dbe_top,final (SIGNOFF FAIL on stale open items; hold and data slew open),2.1,,-37.8,0,0,2307.0,,dbe_top_signoff.rst
+top_h_cts,dbe_top,11_cts hold margin 30 ps,-2.2,-4.3,-2.1,,,,,dbe_top_closure.rst
+top_h_groute,dbe_top,12_groute hold margin 30 ps and slew margin 20%,7.2,0.0,-8.1,0,,,,dbe_top_closure.rst
+top_h_droute,dbe_top,13_droute,,,,0,0,,,dbe_top_closure.rst
+top_h_final,dbe_top,final (extracted),-1.2,-2.2,-21.8,0,0,,,dbe_top_closure.rst
