@@ -235,8 +235,8 @@ and after global route, on the same placement.
 
 Repair did not reach its hold margin at global route (-8.1 ps), but the
 extracted hold improved from -37.0 to -21.8 ps, and the flow's final report
-shows two pins over the slew limit (worst 324.8 ps), where the sign-off of run
-``top_g``. Detailed route converged to no violation (4,897
+shows two pins over the slew limit (worst 324.8 ps), where the sign-off of
+run ``top_g`` found 55 at SS. Detailed route converged to no violation (4,897
 markers after its first iteration).
 
 9. Not done
