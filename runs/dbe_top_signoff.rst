@@ -108,29 +108,31 @@ Until then the top's power and static IR drop are not measured.
 ==============
 
 ``signoff run signoff/dbe_top.toml`` ran in full on the routed tops of runs
-``top_f`` and ``top_g`` (layout records in ``dbe_top_closure.rst``), on the
-views of the rebuilt tile (run ``tile_signoff_f``). Run ``top_g`` was made
-with ``--record``, which wrote its figures to ``runs/signoff.csv``.
+``top_f``, ``top_g`` and ``top_h`` (layout records in
+``dbe_top_closure.rst``), on the views of the rebuilt tile (run
+``tile_signoff_f``). Runs ``top_g`` and ``top_h`` were made with
+``--record``, which wrote their figures to ``runs/signoff.csv``, the later
+one standing.
 
 .. table:: Sign-off of the top at 54% (timing figures at their worst corner)
 
-   ===========================  ==============  ==============  ==============
-   Figure                       ``top_signoff`` ``top_f``       ``top_g``
-   ===========================  ==============  ==============  ==============
-   Die area                     138,885.6 um2   123,405 um2     123,405 um2
-   Setup, functional, SS        -137.2 ps       -11.8 ps        +2.1 ps
-   Output setup, SS             -72.3 ps        -23.9 ps        met
-   Hold, worst corner           -33.9 ps        -40.1 ps        -37.8 ps
-   Port skew, SS                53.3 ps         45.3 ps         met
-   Clock-pin slew, TT           222.2 ps        101.6 ps        met
-   Data slew pins, SS           62              30              55
-   DRC, judged rules            3,699 markers   none            none
-   Static IR drop, VDD          not measured    met             1.07%
-   Power, TT                    not measured    127.0 mW        130.4 mW
-   Checks passed                20              25              25
-   ===========================  ==============  ==============  ==============
+   ===========================  ================  ================  ================  ================
+   Figure                       ``top_signoff``   ``top_f``         ``top_g``         ``top_h``
+   ===========================  ================  ================  ================  ================
+   Die area                     138,885.6 um2     123,405 um2       123,405 um2       123,405 um2
+   Setup, functional, SS        -137.2 ps         -11.8 ps          +2.1 ps           -1.2 ps
+   Output setup, SS             -72.3 ps          -23.9 ps          met               -2.3 ps
+   Hold, worst corner           -33.9 ps          -40.1 ps          -37.8 ps          -17.8 ps
+   Port skew, SS                53.3 ps           45.3 ps           met               met
+   Clock-pin slew, TT           222.2 ps          101.6 ps          met               met
+   Data slew pins, SS           62                30                55                2
+   DRC, judged rules            3,699 markers     none              none              none
+   Static IR drop, VDD          not measured      met               1.07%             1.09%
+   Power, TT                    not measured      127.0 mW          130.4 mW          131.6 mW
+   Checks passed                20                25                25                27
+   ===========================  ================  ================  ================  ================
 
-Both runs gave SIGNOFF FAIL. In run ``top_g`` the checks ``drc``, ``clocks``
+Every run gave SIGNOFF FAIL. In run ``top_g`` the checks ``drc``, ``clocks``
 and ``slack`` failed on rows of ``signoff/pending`` whose items now pass
 (the two grid rules, port skew, clock-pin slew, setup at SS and TT, and the
 functional ``scan_out``), which the command asks to remove::
@@ -138,10 +140,18 @@ functional ``scan_out``), which the command asks to remove::
     fail pending/rule/M6.W.2: nothing fails under the pending row
          dbe_top:drc:rule/M6.W.2: remove the row
 
-The rows are removed, and the failures that remain are hold and data slew,
-each listed with its figure. The DRC ran on 250 of the die's 1,250 windows
+The rows are removed. A run of ``slack``, ``clocks`` and ``electrical``
+alone on the same layout with the renewed rows gave SIGNOFF PARTIAL with
+``clocks`` passed and ``slack`` and ``electrical`` open, which is all that
+failed there. Run ``top_h`` kept more margin before routing (section 8 of
+the closure record). It passes 27 checks and fails ``slack`` and
+``electrical``: setup by 1.2 ps at one SRAM write-data input and by 2.3 ps at
+two functional ``scan_out`` ports, hold by 17.8 ps at TT, and slew by 4.8 ps
+at two pins, besides rows for slew at TT and FF that it found stale. Its
+rows in ``signoff/pending`` are renewed with these figures, and no run has
+checked them since. The DRC ran on 250 of the die's 1,250 windows
 that the command draws. IR drop is 1.07% on VDD and 0.99% on VSS against
-1.6%. The power and IR figures rest on the SRAM's Liberty and the tile's own
+1.6% in run ``top_g``, and 1.09% and 0.99% in run ``top_h``. The power and IR figures rest on the SRAM's Liberty and the tile's own
 run, so they are estimates.
 
 The worst hold paths are a scan input into the west pin register (-37.8 ps
@@ -156,6 +166,4 @@ output skid's data inputs, on routed wires longer than the estimates.
 
 The hold and slew repair on the routed database diverged in detailed route
 (``dbe_top_closure.rst``, section 5), so no repair after routing was applied.
-A run with 30 ps of hold margin and 20% of slew margin before routing is the
-next step. No run has checked the items with ``--only`` after the rows were
-removed.
+``make signoff`` has not run end to end in one go.

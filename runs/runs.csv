@@ -54,3 +54,4 @@ top_h_cts,dbe_top,11_cts hold margin 30 ps,-2.2,-4.3,-2.1,,,,,dbe_top_closure.rs
 top_h_groute,dbe_top,12_groute hold margin 30 ps and slew margin 20%,7.2,0.0,-8.1,0,,,,dbe_top_closure.rst
 top_h_droute,dbe_top,13_droute,,,,0,0,,,dbe_top_closure.rst
 top_h_final,dbe_top,final (extracted),-1.2,-2.2,-21.8,0,0,,,dbe_top_closure.rst
+top_h_signoff,dbe_top,final (SIGNOFF FAIL: setup 1.2 ps and hold and slew open),-2.3,,-17.8,0,0,2602.5,,dbe_top_signoff.rst

@@ -15,16 +15,17 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 output port cells at the pins and a clock tree of four levels). The top,
 `dbe_top`, is routed to GDS at 54% on the outline of the specification with
 no router violation. Its full `signoff` run in both modes at SS, TT and FF
-(run `top_g`) passes 25 checks, among them function, equivalence, placement,
-routing, LVS, DRC, grid, IR drop, power, clocks and constraints. It gave
-SIGNOFF FAIL on rows of `signoff/pending` whose items now pass, and the rows
-are removed. What remains is hold on scan input and shift paths (-37.8 ps at
-SS) and data slew on 55 pins (worst 361.7 ps against 320 ps), each in
-`signoff/pending` with its figure. The project's flat timing across the
-hierarchy meets skew (79.3 ps at SS, 73.9 ps at FF) and stall slack, and
-misses setup by 15.8 ps and hold by 15.2 ps. `runs/dbe_top_closure.rst` and
+(run `top_h`) passes 27 checks, among them function, equivalence, placement,
+routing, LVS, DRC, grid, IR drop, power, clocks and constraints, and gives
+SIGNOFF FAIL on timing: setup misses by 1.2 ps at one SRAM input and by
+2.3 ps at two functional `scan_out` ports, hold by 17.8 ps on scan input and
+shift paths, and slew by 4.8 ps at two pins. Each stands in
+`signoff/pending` with its figure, and the rows that the run found stale are
+removed. The project's flat timing across the hierarchy meets skew (70.8 ps
+at SS, 72.1 ps at FF) and stall slack, and misses setup by 10.7 ps and hold
+by 8.8 ps on scan paths. `runs/dbe_top_closure.rst` and
 `runs/dbe_top_signoff.rst` give the causes. The top's figures below come from
-runs made on commit 1b4adeb, the tile's on commit 4bf90dd, and the others
+run `top_h` on commit 6248663, the tile's from commit 4bf90dd, and the others
 from the runs named in the table, recorded in `runs/`.
 
 ## Targets
@@ -34,30 +35,30 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
-| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps, top +2.1 ps | `tile_signoff_f`, `top_g` | met |
-| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps, top -37.8 ps at SS (scan input and shift paths) | `tile_signoff_f`, `top_g` | top open |
-| Data slew | at most 320 ps | top: 55 pins over, worst 361.7 ps at SS | `top_g` | open |
+| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top -1.2 ps at one SRAM input, -2.3 ps at two functional `scan_out` ports | `tile_signoff_f`, `top_h` | top open |
+| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps, top -17.8 ps at TT (scan input and shift paths) | `tile_signoff_f`, `top_h` | top open |
+| Data slew | at most 320 ps | top: 2 pins over, worst 324.8 ps at SS | `top_h` | open |
 | Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +11.7 ps at SS into tile 14's window gate | `make check-flat` on `top_g` | met |
-| Setup and hold, flat across the hierarchy | no negative slack | setup -15.8 ps at SS (configuration into tile 15), hold -15.2 ps at FF | `make check-flat` on `top_g` | open |
-| Clock skew across the hierarchy | at most 100 ps | 79.3 ps at SS, 73.9 ps at FF, flat | `make check-flat` on `top_g` | met |
-| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | met | `top_g` | met |
-| SLVT share | at most 28% of cells | tile 0.2%, top 6.4% (final layouts) | floorplan check | met |
+| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +13.9 ps at SS into tile 1's window gate | `make check-flat` on `top_h` | met |
+| Setup and hold, flat across the hierarchy | no negative slack | setup -10.7 ps at SS, hold -8.8 ps at FF, both on scan paths | `make check-flat` on `top_h` | open |
+| Clock skew across the hierarchy | at most 100 ps | 70.8 ps at SS, 72.1 ps at FF, flat | `make check-flat` on `top_h` | met |
+| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | met | `top_h` | met |
+| SLVT share | at most 28% of cells | tile 0.2%, top 5.3% (final layouts) | floorplan check on `tile_signoff_f`, `top_h` | met |
 | Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `tile_signoff_f`, `top_g` | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
 | Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
-| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 16,992 placed with tree and repair buffers | `top_g` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.07% | `tile_signoff_f`, `top_g` | met |
+| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 20,885 placed with tree and repair buffers | `top_h` | planned size corrected |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.09% | `tile_signoff_f`, `top_h` | met |
 | Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both runs | met |
 | Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `tile_signoff_f` | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; hold and data slew open | `top_g` | open |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; setup, hold and slew open | `top_h` | open |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
-estimates. The top draws 130.4 mW at TT on the workload (run `top_g`).
+estimates. The top draws 131.6 mW at TT on the workload (run `top_h`).
 
 Mutants: every mutant drawn by the sign-off command is caught, at the top 30
 of 30 and 20 of 20 in control logic. An inverted SRAM clock gives the same
