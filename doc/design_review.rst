@@ -215,7 +215,7 @@ below.
        registers' balancing delay is one chain at the root of their subtree
        (spec 9.1).
      - ``make check-flat`` skew at SS and FF, the tile's insertion in its
-       view
+       view (run ``top_h``: 70.8 and 72.1 ps; tile 188.0 ps at SS)
    * - DR-22
      - An ICGx1 gate reaches 60 ps of clock-pin slew at TT at about 6.5 fF,
        about 13 flop clock pins. A group of 100 flops (about 57 fF with wire)
@@ -226,7 +226,7 @@ below.
        gates that still drive more than 10 pins sized up to ICGx4 or ICGx8DC.
        The gate's early clock is counted in the advance budget (spec 9.1).
      - sign-off clock-pin slew at TT, flat advance slack into every gate
-       enable
+       enable (run ``top_h``: slew met, advance slack +13.9 ps)
    * - DR-23
      - The tile subtree's non-default rule of double width gives 0.064 um
        wires on M6 and M7, where the kit allows only 0.032, 0.16, 0.288,
@@ -235,7 +235,7 @@ below.
      - high
      - The rule keeps the minimum width and doubles the spacing. The tree is
        then about 180 ps at SS (spec 9.1).
-     - sign-off ``drc`` of the top
+     - sign-off ``drc`` of the top (runs ``top_g`` and ``top_h``: passed)
    * - DR-24
      - The skew budget had no term for the error of balancing the register
        subtree against the tiles' mean, and a tile insertion of 120 ps is
@@ -252,7 +252,7 @@ below.
      - medium
      - Strap widths of 0.288 um on M6 and 0.544 um on M7, and a cut pitch on
        every connection above M5 (spec 9.2).
-     - sign-off ``drc`` of the top
+     - sign-off ``drc`` of the top (runs ``top_g`` and ``top_h``: passed)
    * - DR-26
      - The platform estimates clock wires at 51.4 ohm/um, on which the same H
        tree reads about 300 ps at SS against about 160 ps on M6 and M7, so a
