@@ -147,46 +147,7 @@ proc stitch_scan_chains {strip_height report} {
     set members [lrange $ordered $first [expr {$first + $length - 1}]]
     incr first $length
 
-    # Scan input buffer
-    # New cells and nets are named without brackets, which the SPEF and
-    # Verilog writers escape in ways that their readers do not undo.
-    set in_name "scan_in\[$i\]"
-    set in_net [[$block findBTerm $in_name] getNet]
-    if {[llength [$in_net getITerms]] > 0} {
-      error "$in_name drives logic already"
-    }
-    set buffer [place_port_cell BUFx2_ASAP7_75t_R scan_in_${i}_buffer $in_name]
-    [$buffer findITerm A] connect $in_net
-    set previous [odb::dbNet_create $block scan_in_${i}_buffered]
-    [$buffer findITerm Y] connect $previous
-
-    # Flops in order
-    set wire 0.0
-    set last_point [instance_centre $buffer]
-    foreach flop $members {
-      [$flop findITerm SI] connect $previous
-      set previous [output_net $flop QN]
-      set point [instance_centre $flop]
-      set wire [expr {$wire + abs([lindex $point 0] - [lindex $last_point 0]) \
-                            + abs([lindex $point 1] - [lindex $last_point 1])}]
-      set last_point $point
-    }
-
-    # Scan output driver in place of the RTL's tie
-    set out_name "scan_out\[$i\]"
-    set out_net [[$block findBTerm $out_name] getNet]
-    foreach iterm [$out_net getITerms] {
-      set tie [$iterm getInst]
-      if {![string match TIELO* [[$tie getMaster] getName]]} {
-        error "$out_name is driven by [$tie getName], not by a tie"
-      }
-      odb::dbInst_destroy $tie
-    }
-    set driver [expr {$length % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-    set port_cell [place_port_cell $driver scan_out_${i}_driver $out_name]
-    [$port_cell findITerm A] connect $previous
-    [$port_cell findITerm Y] connect $out_net
-
+    lassign [stitch_chain $i $members] wire driver
     puts $out [format "%-6d %6d %10.1f %-10s" $i $length $wire [regsub {_ASAP7.*} $driver ""]]
     foreach flop $members {
       puts $out "  [$flop getName]"
