@@ -183,6 +183,8 @@ proc split_cluster {registers limit reach} {
                  [split_cluster [lrange $sorted $half end] $limit $reach]]
 }
 
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
 # Free registers behind stand-in buffers
 # The free registers hang on buffers in the place of a gate, in groups of at
 # most 48 within 150 um, so that their branches have the levels of the gated
@@ -245,12 +247,19 @@ foreach driver $drivers {
     set y [expr {$y / [llength $members]}]
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
-    set leaf [clock_buffer clk_leaf_$leaf_buffers BUFx12f_ASAP7_75t_R $x $y $net]
+    set name clk_leaf_$leaf_buffers
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
     foreach member $members {
       set iterm [lindex $member 0]
       $iterm disconnect
       $iterm connect $leaf
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
     incr leaf_buffers
   }
   $inst setLocation [expr {round(($sum_x / $clusters) * $dbu)}] [expr {round(($sum_y / $clusters) * $dbu)}]
