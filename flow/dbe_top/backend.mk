@@ -2,9 +2,10 @@
 # backend.mk : scan chains, clock tree, route and GDS of the top
 # ============================================================================
 # Stages and their databases under build/dbe_top:
-#   10_stitch, 11_cts, 12_groute, 13_droute, final (.odb, .def, .spef, .gds)
-# The hold and slew repair on the routed database (14_eco) stands apart from
-# this chain: its detailed route on the routed top diverged in both trials.
+#   10_stitch, 11_cts, 12_groute, 13_droute, 14_eco, final (.odb, .def,
+#   .spef, .gds)
+# 14_eco swaps cells between Vt flavors on the routed database, which needs
+# no routing.
 # The clock tree and the stages after it load SS and FF together, with the
 # tile's views of both corners.
 
@@ -26,11 +27,11 @@ $(TOP)/stamps/10_stitch.sha: FORCE
 $(TOP)/stamps/11_cts.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/cts.tcl flow/common/stitch.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/12_groute.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/groute.tcl flow/common/stitch.tcl flow/common/place.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
+	$(call stamp,$@,flow/dbe_top/groute.tcl flow/dbe_top/scan_hold.tcl flow/common/stitch.tcl flow/common/place.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/13_droute.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/droute.tcl flow/common/kit.tcl)
 $(TOP)/stamps/14_eco.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/eco.tcl flow/common/place.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
+	$(call stamp,$@,flow/dbe_top/eco.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/final.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/final.tcl flow/common/extract.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/gds.sha: FORCE
@@ -45,12 +46,10 @@ $(TOP)/12_groute.odb: $(TOP)/11_cts.odb $(TOP)/stamps/12_groute.sha
 	$(call openroad,flow/dbe_top/groute.tcl,$(TOP)/logs/12_groute.log,$(TOP_ENV))
 $(TOP)/13_droute.odb: $(TOP)/12_groute.odb $(TOP)/stamps/13_droute.sha
 	$(call openroad,flow/dbe_top/droute.tcl,$(TOP)/logs/13_droute.log,$(TOP_ENV))
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/13_droute.odb $(TOP)/stamps/final.sha
-	$(call openroad,flow/dbe_top/final.tcl,$(TOP)/logs/15_final.log,$(TOP_ENV))
-
-# Hold and slew repair on the routed top, apart from the chain
 $(TOP)/14_eco.odb: $(TOP)/13_droute.odb $(TOP)/stamps/14_eco.sha
 	$(call openroad,flow/dbe_top/eco.tcl,$(TOP)/logs/14_eco.log,$(TOP_ENV))
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/14_eco.odb $(TOP)/stamps/final.sha
+	$(call openroad,flow/dbe_top/final.tcl,$(TOP)/logs/15_final.log,$(TOP_ENV))
 
 # GDS, streamed by KLayout with the platform's layer map
 # The tile's own GDS is merged in, so that every tile instance keeps its

@@ -1,25 +1,54 @@
 # ============================================================================
-# eco.tcl : hold and slew repair on the routed top
+# eco.tcl : threshold-voltage ECO on the routed top
 # ============================================================================
+# The last setup and slew misses of the routed top are mended by swapping
+# cells between the kit's Vt flavors. A cell's R, L and SL masters share
+# their outline and pins, so the routed wires stay as they are and the stage
+# needs no routing. Hold is not repaired here: buffers would need routing,
+# and an incremental detailed route of this top did not converge in its two
+# trials (section 5 of the closure record). Hold is kept with margin before
+# routing instead.
+#
+# Each round times the extracted layout at SS and FF and then:
+#   - setup: every data-path cell of the worst path to each endpoint under
+#     the setup margin goes one flavor faster (R to L, L to SL), unless its
+#     output has less hold slack than the hold guard;
+#   - slew: the driver of every pin whose slew is over the margin below the
+#     limit goes one flavor faster, with the same guard;
+#   - hold: every data-path cell of the worst path to each endpoint under
+#     the hold margin goes one flavor slower (SL to L, L to R), unless its
+#     output has less setup slack than the setup guard.
+# Sequential cells, clock gates, clock-tree cells, the tile and the SRAMs
+# are never swapped.
 
 source flow/common/corners.tcl
+source flow/common/cell_report.tcl
 source flow/dbe_top/advance.tcl
 
 set dir $::env(TOP_DIR)
 read_db $dir/13_droute.odb
 source flow/dbe_top/corner_views.tcl
-set_dont_use $dont_use_cells
 source flow/common/place.tcl
-source flow/dbe_top/regions.tcl
 
 set block [ord::get_db_block]
+
+# Margins and guards in ps; the slew margin as a fraction of the limit
+set setup_margin 5.0
+set hold_margin  5.0
+set slew_limit   320.0
+set slew_margin  0.05
+set hold_guard   15.0
+set setup_guard  40.0
+set rounds       4
 
 # ----------------------------------------------------------------------------
 # Extracted timing of the routed top
 # ----------------------------------------------------------------------------
+# The wires do not change, so one extraction serves every round: a swapped
+# cell changes only its own delays and pin capacitances.
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set spef $dir/scratch/13_droute.spef
+set spef $dir/scratch/14_eco.spef
 file mkdir [file dirname $spef]
 write_spef $spef
 proc read_parasitics {file} {
@@ -32,66 +61,213 @@ read_parasitics $spef
 report_corners $dir/reports/14_eco_before.rpt
 
 # ----------------------------------------------------------------------------
-# Repair
+# Flavors
 # ----------------------------------------------------------------------------
-# Every placed cell is locked, so that legalizing moves only the cells that
-# the repair adds or resizes. Their nets lose their wires and are routed
-# again, incrementally.
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# The incremental global route needs the layers and adjustment of the
-# global route stage, or it gives the new nets guides on every layer.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -hold -hold_margin 5 -skip_buffer_removal
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+# Master one flavor faster or slower, or "" where there is none
+proc flavor_step {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return ""
   }
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
+  set order {R L SL}
+  set index [expr {[lsearch -exact $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
   }
-}
-legalize -max_displacement {150 150}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set swapped $stem[lindex $order $index]
+  if {[[ord::get_db] findMaster $swapped] eq "NULL"} {
+    return ""
   }
+  return $swapped
 }
 
-set nets {}
-foreach inst $changed {
+# Whether a cell may be swapped: combinational and not on a clock net
+proc swappable {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match {SDF*} $master] || [string match {DFF*} $master] ||
+      [string match {ICG*} $master] || [string match {DLL*} $master] ||
+      [[$inst getMaster] isBlock]} {
+    return 0
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
     }
   }
+  return 1
 }
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# Database instance of a name as the timer prints it. The database keeps
+# the brackets of flattened names escaped, the timer prints them bare.
+proc db_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
   }
+  return NULL
 }
-puts "[llength $changed] cells added or resized, [dict size $nets] nets rerouted"
-global_route -end_incremental
 
-detailed_route \
-  -output_drc $dir/reports/14_eco_drc.rpt \
-  -verbose 1
+# Timer pin of a database instance's pin, or NULL
+proc timer_pin {inst mterm} {
+  set name [$inst getName]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set pin [sta::find_pin $candidate/$mterm]
+    if {$pin ne "NULL" && $pin ne ""} {
+      return $pin
+    }
+  }
+  return NULL
+}
 
+# Worst slack of an instance's output pins, max or min, or "" if untimed
+proc output_slack {inst which} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [timer_pin $inst [[$iterm getMTerm] getName]]
+    if {$pin eq "NULL"} {
+      error "eco: the timer has no pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set slack [get_property $pin slack_$which]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Instances on the data part of a path, startpoint excluded
+proc path_instances {path} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [db_inst $name]
+    if {$inst eq "NULL"} {
+      error "eco: path point [get_full_name $pin] is on no cell of the database"
+    }
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+set log [open $dir/reports/14_eco.rpt w]
+puts $log "Vt ECO of the routed top: setup margin $setup_margin ps, hold margin $hold_margin ps,"
+puts $log "slew above [expr {(1.0 - $slew_margin) * $slew_limit}] ps, hold guard $hold_guard ps, setup guard $setup_guard ps"
+
+set slew_file $dir/scratch/14_eco_slew.rpt
+set total 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set swaps {}
+
+  # Setup
+  # The paths' cells are read before any other query, which may retime and
+  # free the paths.
+  set cell_sets [lmap path [find_timing_paths -path_delay max -slack_max $setup_margin \
+                              -group_path_count 1000 -endpoint_path_count 1] {path_instances $path}]
+  foreach cells $cell_sets {
+    foreach inst $cells {
+      if {![swappable $inst] || [dict exists $swaps [$inst getName]]} {
+        continue
+      }
+      set master [flavor_step [[$inst getMaster] getName] faster]
+      set hold [output_slack $inst min]
+      if {$master ne "" && $hold ne "" && $hold > $hold_guard} {
+        dict set swaps [$inst getName] [list $master setup]
+      }
+    }
+  }
+
+  # Slew: the limit is lowered by the margin for the report only
+  set_max_transition [expr {(1.0 - $slew_margin) * $slew_limit}] [current_design]
+  report_check_types -max_slew -violators > $slew_file
+  set_max_transition $slew_limit [current_design]
+  set stream [open $slew_file]
+  set lines [split [read $stream] \n]
+  close $stream
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      error "eco: unparsed line of the slew report: $line"
+    }
+    # The driver is found in the database, whose nets are flat
+    set slash [string last / $name]
+    set inst [db_inst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: slew report names $name, which is no pin of a cell"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![swappable $inst] || [dict exists $swaps [$inst getName]]} {
+        continue
+      }
+      set master [flavor_step [[$inst getMaster] getName] faster]
+      set hold [output_slack $inst min]
+      if {$master ne "" && $hold ne "" && $hold > $hold_guard} {
+        dict set swaps [$inst getName] [list $master slew]
+      }
+    }
+  }
+
+  # Hold
+  set cell_sets [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                              -group_path_count 1000 -endpoint_path_count 1] {path_instances $path}]
+  foreach cells $cell_sets {
+    foreach inst $cells {
+      if {![swappable $inst] || [dict exists $swaps [$inst getName]]} {
+        continue
+      }
+      set master [flavor_step [[$inst getMaster] getName] slower]
+      set setup [output_slack $inst max]
+      if {$master ne "" && $setup ne "" && $setup > $setup_guard} {
+        dict set swaps [$inst getName] [list $master hold]
+      }
+    }
+  }
+
+  if {[dict size $swaps] == 0} {
+    puts $log "round $round: nothing to swap"
+    break
+  }
+  dict for {name entry} $swaps {
+    lassign $entry master reason
+    set inst [$block findInst $name]
+    puts $log [format "round %d %-6s %-48s %s -> %s" $round $reason $name [[$inst getMaster] getName] $master]
+    replace_cell $name $master
+  }
+  incr total [dict size $swaps]
+  flush $log
+}
+puts $log "$total swaps"
+close $log
+
+# The swaps change no wire, so the router's work stands. The database is
+# checked for any unrouted net all the same.
 if {![design_is_routed]} {
   error "the top has unrouted nets after the ECO"
 }
+
+report_corners $dir/reports/14_eco_after.rpt
+set report $dir/reports/14_eco_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
 write_db $dir/14_eco.odb

@@ -7,7 +7,7 @@ source flow/common/cell_report.tcl
 source flow/dbe_top/advance.tcl
 
 set dir $::env(TOP_DIR)
-read_db $dir/13_droute.odb
+read_db $dir/14_eco.odb
 source flow/dbe_top/corner_views.tcl
 
 # ----------------------------------------------------------------------------

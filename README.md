@@ -110,7 +110,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
 | `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); takes hours and runs outside CI, and has not yet run end to end in one go |
-| `make top-eco` | hold and slew repair on the routed top, apart from the chain; its detailed route diverged in both trials (`runs/dbe_top_closure.rst`) |
+| `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup and slew misses and needs no routing; part of `make top-gds` |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
 | `make handoff-check`, `make handoff-check-faults` | the hand-off views against the final databases in the build, and the check on its planted bad manifests |
