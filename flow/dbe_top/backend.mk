@@ -25,7 +25,7 @@ top-gds:    $(TOP)/final.gds
 $(TOP)/stamps/10_stitch.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/stitch.tcl flow/dbe_top/regions.tcl flow/common/stitch.tcl flow/common/cell_report.tcl $(TOP_COMMON))
 $(TOP)/stamps/11_cts.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/cts.tcl flow/common/stitch.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
+	$(call stamp,$@,flow/dbe_top/cts.tcl flow/dbe_top/scan_hold.tcl flow/common/stitch.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/12_groute.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/groute.tcl flow/dbe_top/scan_hold.tcl flow/common/stitch.tcl flow/common/place.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/13_droute.sha: FORCE

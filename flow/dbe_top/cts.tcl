@@ -395,6 +395,21 @@ repair_timing -setup -hold -setup_margin 20 -hold_margin 30 -repair_tns 100 -ski
   -skip_gate_cloning -max_buffer_percent 60
 legalize -max_displacement {150 150}
 estimate_parasitics -placement
+
+# Scan inputs get hold margin of their own. The extracted tops of runs top_g
+# and top_h missed hold only at scan inputs (SI) and the tiles' scan inputs,
+# on shift paths between branches of the register subtree and from the
+# scan_in ports, where routing moved the capture branch's arrival by up to
+# 59 ps against the estimate, while most of them gained. A buffer there costs
+# no functional path, so each such input whose setup slack allows it is
+# padded to 50 ps of hold, or 75 ps from a port, whose input budget counts
+# from the mean arrival and so takes the capture branch's whole shift.
+source flow/dbe_top/scan_hold.tcl
+pad_scan_hold cts odb 50.0 75.0 80.0 3 {
+  legalize -max_displacement {150 150}
+  estimate_parasitics -placement
+}
+report_corners $dir/reports/11_cts_scan_hold.rpt
 repair_design -slew_margin 10
 legalize -max_displacement {150 150}
 check_placement -verbose

@@ -84,26 +84,16 @@ global_route -start_incremental
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_timing.rpt
 
-# Scan inputs get hold margin of their own. The extracted tops of runs
-# top_g and top_h missed hold only at scan inputs (SI) and the tiles' scan
-# inputs, on shift paths between branches of the register subtree and from
-# the scan_in ports, where routing moved the capture branch's arrival by up
-# to 59 ps against the estimate, while most of them gained. A buffer there
-# costs no functional path, so each such input whose setup slack allows it
-# is padded to 50 ps of hold, or 75 ps from a port, whose input budget counts
-# from the mean arrival and so takes the capture branch's whole shift.
+# Scan inputs keep the hold margin of their own that they were given after
+# the tree (cts.tcl), with what global routing took of it put back.
 source flow/dbe_top/scan_hold.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
-pad_scan_hold groute 50.0 75.0 80.0 3 {
-  legalize -max_displacement {150 150}
-  global_route -end_incremental
-  global_route -start_incremental
+pad_scan_hold groute insert_buffer 50.0 75.0 80.0 2 {
   estimate_parasitics -global_routing
 }
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_scan.rpt
-report_corners $dir/reports/12_groute_scan_hold.rpt
 
 estimate_parasitics -global_routing
 repair_design -slew_margin 20

@@ -8,7 +8,14 @@
 # input is padded only while its setup slack exceeds setup_floor. Each round
 # adds one buffer for every 12 ps that is missing, at most four, and then
 # runs update, which must leave the timing current. Times in ps.
-proc pad_scan_hold {tag margin port_margin setup_floor rounds update} {
+#
+# With method odb the buffers are made in the database, which the timer
+# follows, and placed on the input pin for the update to legalize: that
+# serves on placement parasitics, while on global-route parasitics it left
+# them inconsistent (EST-0104 at the next repair). With method insert_buffer
+# the resizer makes and legalizes each buffer, which serves on either, but
+# took minutes for each few hundred.
+proc pad_scan_hold {tag method margin port_margin setup_floor rounds update} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set added 0
@@ -43,29 +50,30 @@ proc pad_scan_hold {tag margin port_margin setup_floor rounds update} {
     if {[llength $todo] == 0} {
       break
     }
-    # The buffers are made in the database, which the timer follows, and
-    # placed on the input pin; the update legalizes them. insert_buffer
-    # legalizes each buffer as it makes it, which took minutes a hundred.
     foreach {end count} $todo {
-      set iterm [sta::sta_to_db_pin $end]
-      set box [$iterm getBBox]
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       for {set k 0} {$k < $count} {incr k} {
-        set buffer [odb::dbInst_create $block $master scan_hold_${tag}_${round}_$added]
-        $buffer setLocation [lindex $location 0] [lindex $location 1]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block scan_held_${tag}_${round}_$added]
-        set source [$iterm getNet]
-        $iterm disconnect
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
+        if {$method eq "insert_buffer"} {
+          insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $end] -load_pins $end \
+            -buffer_name scan_hold_${tag}_${round}_$added -net_name scan_held_${tag}_${round}_$added
+        } else {
+          set iterm [sta::sta_to_db_pin $end]
+          set box [$iterm getBBox]
+          set buffer [odb::dbInst_create $block $master scan_hold_${tag}_${round}_$added]
+          $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+          $buffer setPlacementStatus PLACED
+          set net [odb::dbNet_create $block scan_held_${tag}_${round}_$added]
+          set source [$iterm getNet]
+          $iterm disconnect
+          [$buffer findITerm A] connect $source
+          [$buffer findITerm Y] connect $net
+          $iterm connect $net
+        }
         incr added
       }
     }
     puts "scan hold round $round: [expr {[llength $todo] / 2}] scan inputs under their margin"
     uplevel 1 $update
   }
-  puts "scan hold: $added buffers in $round rounds"
+  puts "scan hold ($tag): $added buffers"
   return $added
 }
