@@ -405,7 +405,7 @@ estimate_parasitics -placement
 # padded to 50 ps of hold, or 75 ps from a port, whose input budget counts
 # from the mean arrival and so takes the capture branch's whole shift.
 source flow/dbe_top/scan_hold.tcl
-pad_scan_hold cts odb 50.0 75.0 80.0 3 {
+pad_scan_hold cts odb 50.0 75.0 40.0 3 {
   legalize -max_displacement {150 150}
   estimate_parasitics -placement
 }

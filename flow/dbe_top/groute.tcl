@@ -89,7 +89,7 @@ global_route -end_incremental -congestion_report_file $dir/reports/12_congestion
 source flow/dbe_top/scan_hold.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
-pad_scan_hold groute insert_buffer 50.0 75.0 80.0 2 {
+pad_scan_hold groute insert_buffer 50.0 75.0 40.0 2 {
   estimate_parasitics -global_routing
 }
 legalize -max_displacement {150 150}

@@ -4,10 +4,11 @@
 
 # Pads every scan input (a register's SI or a tile's scan_in pin) whose hold
 # slack is under its margin with buffers on its own branch of the net: under
-# port_margin where the path starts at a port, under margin otherwise. An
-# input is padded only while its setup slack exceeds setup_floor. Each round
-# adds one buffer for every 12 ps that is missing, at most four, and then
-# runs update, which must leave the timing current. Times in ps.
+# port_margin where the path starts at a port, under margin otherwise. Each
+# round adds one buffer for every 12 ps that is missing, at most four, and
+# no more than keep the input's setup slack above setup_floor at 40 ps a
+# buffer, and then runs update, which must leave the timing current. Times
+# in ps.
 #
 # With method odb the buffers are made in the database, which the timer
 # follows, and placed on the input pin for the update to legalize: that
@@ -40,12 +41,16 @@ proc pad_scan_hold {tag method margin port_margin setup_floor rounds update} {
       if {$slack >= $target} {
         continue
       }
+      # Each buffer may take up to 40 ps of setup at SS, and the input keeps
+      # setup_floor; a port path took 120 ps from four (trial top_i).
       set setup [get_property $end slack_max]
-      if {$setup eq "" || $setup < $setup_floor} {
+      if {$setup eq ""} {
         continue
       }
-      set count [expr {min(4, int(ceil(($target - $slack) / 12.0)))}]
-      lappend todo $end $count
+      set count [expr {min(4, int(ceil(($target - $slack) / 12.0)), int(floor(($setup - $setup_floor) / 40.0)))}]
+      if {$count > 0} {
+        lappend todo $end $count
+      }
     }
     if {[llength $todo] == 0} {
       break
