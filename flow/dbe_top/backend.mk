@@ -31,7 +31,7 @@ $(TOP)/stamps/12_groute.sha: FORCE
 $(TOP)/stamps/13_droute.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/droute.tcl flow/common/kit.tcl)
 $(TOP)/stamps/14_eco.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/eco.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
+	$(call stamp,$@,flow/dbe_top/eco.tcl flow/dbe_top/eco_extract.tcl flow/common/kit.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/final.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/final.tcl flow/common/extract.tcl flow/common/cell_report.tcl $(TOP_BACKEND) $(TOP_SDC) $(TOP_VIEWS))
 $(TOP)/stamps/gds.sha: FORCE
@@ -47,6 +47,7 @@ $(TOP)/12_groute.odb: $(TOP)/11_cts.odb $(TOP)/stamps/12_groute.sha
 $(TOP)/13_droute.odb: $(TOP)/12_groute.odb $(TOP)/stamps/13_droute.sha
 	$(call openroad,flow/dbe_top/droute.tcl,$(TOP)/logs/13_droute.log,$(TOP_ENV))
 $(TOP)/14_eco.odb: $(TOP)/13_droute.odb $(TOP)/stamps/14_eco.sha
+	$(call openroad,flow/dbe_top/eco_extract.tcl,$(TOP)/logs/14_eco_extract.log,$(TOP_ENV))
 	$(call openroad,flow/dbe_top/eco.tcl,$(TOP)/logs/14_eco.log,$(TOP_ENV))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/14_eco.odb $(TOP)/stamps/final.sha
 	$(call openroad,flow/dbe_top/final.tcl,$(TOP)/logs/15_final.log,$(TOP_ENV))

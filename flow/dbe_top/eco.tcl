@@ -45,12 +45,13 @@ set rounds       4
 # Extracted timing of the routed top
 # ----------------------------------------------------------------------------
 # The wires do not change, so one extraction serves every round: a swapped
-# cell changes only its own delays and pin capacitances.
+# cell changes only its own delays and pin capacitances. The SPEF comes from
+# a session of its own (eco_extract.tcl), since extraction drops the
+# router's patches from the database in memory: a database written after it
+# broke the minimum-area rule at 22,329 places in the routing check and the
+# V1 enclosure rule at 15,331 in the deck's (make signoff at commit 45003e8).
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $dir/scratch/14_eco.spef
-file mkdir [file dirname $spef]
-write_spef $spef
 proc read_parasitics {file} {
   read_spef -corner SS $file
   read_spef -corner FF $file

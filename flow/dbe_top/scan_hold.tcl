@@ -7,8 +7,8 @@
 # port_margin where the path starts at a port, under margin otherwise. Each
 # round adds one buffer for every 12 ps that is missing, at most four, and
 # no more than keep the input's setup slack above setup_floor at 40 ps a
-# buffer, and then runs update, which must leave the timing current. Times
-# in ps.
+# buffer (a register's SI from a scan_in port: above 0 at 30 ps a buffer),
+# and then runs update, which must leave the timing current. Times in ps.
 #
 # With method odb the buffers are made in the database, which the timer
 # follows, and placed on the input pin for the update to legalize: that
@@ -33,21 +33,28 @@ proc pad_scan_hold {tag method margin port_margin setup_floor rounds update} {
       if {![string match */SI $name] && ![regexp {^gen_tile\[\d+\]\.u_tile/scan_in\[\d+\]$} $name]} {
         continue
       }
-      set target [expr {[get_property [get_property $path startpoint] is_port] ? $port_margin : $margin}]
-      lappend found $end $target [get_property $path slack]
+      set from_port [get_property [get_property $path startpoint] is_port]
+      set target [expr {$from_port ? $port_margin : $margin}]
+      lappend found $end $target [get_property $path slack] [expr {$from_port && [string match */SI $name]}]
     }
     set todo {}
-    foreach {end target slack} $found {
+    foreach {end target slack port_register} $found {
       if {$slack >= $target} {
         continue
       }
       # Each buffer may take up to 40 ps of setup at SS, and the input keeps
-      # setup_floor; a port path took 120 ps from four (trial top_i).
+      # setup_floor; a port path took 120 ps from four (trial top_i). A
+      # register's SI from a scan_in port is held to 30 ps a buffer and no
+      # floor: the west pin register's SI from scan_in[80] had 60 ps of
+      # setup estimated after the tree and 159 ps extracted, got no pad, and
+      # missed hold by 13.9 ps at FF (make signoff at commit 45003e8).
       set setup [get_property $end slack_max]
       if {$setup eq ""} {
         continue
       }
-      set count [expr {min(4, int(ceil(($target - $slack) / 12.0)), int(floor(($setup - $setup_floor) / 40.0)))}]
+      set keep  [expr {$port_register ? 0.0 : $setup_floor}]
+      set cost  [expr {$port_register ? 30.0 : 40.0}]
+      set count [expr {min(4, int(ceil(($target - $slack) / 12.0)), int(floor(($setup - $keep) / $cost)))}]
       if {$count > 0} {
         lappend todo $end $count
       }
