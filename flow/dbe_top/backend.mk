@@ -81,5 +81,7 @@ top-image-final: runs/dbe_top_final.png
 
 # Sign-off of the final top
 # The tile's own sign-off run must exist first, for the check of levels.
+# TOP_SIGNOFF_ARGS passes more options, such as --record after a change that
+# moves the recorded figures.
 top-signoff: $(TOP)/final.odb $(TOP)/final.gds $(TOP_TILE_VIEWS)/dbe_tile_tt.lib
-	signoff run signoff/dbe_top.toml -j $(NUM_CORES) -D tile_views=$(TOP_TILE_VIEWS)
+	signoff run signoff/dbe_top.toml -j $(NUM_CORES) -D tile_views=$(TOP_TILE_VIEWS) $(TOP_SIGNOFF_ARGS)
