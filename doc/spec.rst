@@ -606,18 +606,34 @@ about 180 ps long at SS on that wire by estimate. On the routed top of run
 break the width rules.
 
 The register subtree drives the top's own clock gates, free registers and
-SRAM clock pins. It begins with one chain of buffers at the spine center,
-which holds all of the delay that brings the top's registers to the mean
-arrival of the tiles' registers. Because the chain is common to every top
-register, paths between top registers keep its common-path credit. Below the
-chain the tree builder builds the tree to the clock gates and to buffers that
-stand in the place of a gate for the free registers, in groups of at most 48
-within 150 um. Below each gate or stand-in the flow builds one level of leaf
-buffers, each for at most 16 registers within 60 um. The branches are
-balanced at the gates and stand-ins, then at each leaf, and the two subtrees
-are aligned last. Each SRAM's clock pin (about 25 fF) has a buffer of its own on
-the register leaf nearest to it. The tree is built with clock wires
-estimated on M5, and the chain is set again on global-route parasitics.
+SRAM clock pins. From a root buffer at the spine center the tree builder
+builds the tree to the clock gates and to buffers that stand in the place of
+a gate for the free registers, in groups of at most 48 within 150 um. It
+cloned the root buffer for the four stand-ins of the west input stage, and
+feeds that clone from the spine center on about 146 um of wire. Below each
+gate or stand-in the flow builds one level of leaf buffers, each for at most
+16 registers within 60 um. Each SRAM's clock pin (about 25 fF) has a buffer
+of its own on the register leaf nearest to it. The tree is built with clock
+wires estimated on M5.
+
+The plan was to hold all of the delay that brings the top's registers to the
+tiles' mean arrival in one chain at the root, common to every top register.
+As built, the branches themselves differ by more than that delay. Estimated
+at SS before any balancing (run ``top_h``), the leaves arrive from 319 to
+725 ps: the west input stage's at 319 to 334 ps, most at 450 to 550 ps, the
+window gates' west of the SRAM block at 625 to 650 ps, and the 12 leaves of
+one window column's gate, which span 66 um, at 670 to 725 ps, against 574 ps
+for the tiles' registers. The branches are therefore balanced to the latest
+branch's mean, at the gates and stand-ins and then at each leaf, by chains
+of 4 to 18 buffers, and the tile subtree is then delayed to the register
+subtree's mean by buffers ahead of its two halves; the chain at the root is
+built only where the register subtree is the earlier one. The balancing is
+done on placement and again on global-route parasitics. The top's registers
+and tiles thus arrive at about 690 ps at SS, and paths between top registers
+keep common-path credit only up to the tree builder's third level (about
+260 ps at SS). Their divergent latency is about 430 ps, whose 10% of
+on-chip variation is the larger part of the hold margin that the scan
+inputs are given (section 9.3).
 
 The tile's tree has four levels below its clock pin: a buffer at the pin, a
 branch buffer for each group of at most eight clock gates, the gate, and one
@@ -712,6 +728,21 @@ location after placement, hold at most 400 flops, never mix ``clk`` and
 chains and the top 8 of its own, so ``scan_in`` and ``scan_out`` are 88 bits
 wide. Flops and clock cells are RVT, logic may use LVT and SLVT, and SLVT is
 kept to at most 28% of cells.
+
+Every scan input, a register's ``SI`` or a tile's ``scan_in`` pin, is
+padded after the tree to 50 ps of estimated hold slack at SS and FF, or 75
+ps where the path starts at a ``scan_in`` port, whose budget counts from the
+mean clock arrival and so takes the whole shift of the capture branch. On
+the routed tops of runs ``top_g`` and ``top_h`` every hold miss was at a scan
+input, where routing moved the capture branch's arrival by up to 59 ps
+against the estimate that the repair had met with 30 ps to spare. The pads
+are buffers on the scan input's own branch of the net, so no functional path
+is slowed; an input takes no more buffers than keep its setup slack in the
+functional mode above 40 ps, at 40 ps a buffer, and a register's ``SI`` from
+a ``scan_in`` port above 0 at 30 ps a buffer. The tile's views give its input
+pins scalar setup and hold times, which the view takes at an ideal input
+transition, so a slow transition at a tile's ``scan_in`` pin is seen only by
+the flat timing (section 9.1).
 
 10. Size
 ========
