@@ -23,8 +23,8 @@ commands and the status word in Nanay-DBE Interface. These notes give what
 the chip needs to place, supply, clock, time and test the macro.
 
 The macro is not signed off. The tile's sign-off passes. The figures of
-section 10 come from the top's routed layout of run ``top_h``, whose open
-items the README lists with their figures.
+section 10 come from the top's routed layout of run ``clean_b`` (``make
+signoff``), whose open items the README lists with their figures.
 
 2. Outline
 ==========
@@ -39,7 +39,7 @@ derives its size from the measured cell areas at 54% utilization (section
    Level           Die                          Source
    ==============  ===========================  ==========================================
    ``dbe_tile``    50.868 x 70.470 um           run ``tile_signoff_f``, final layout
-   ``dbe_top``     496.800 x 248.400 um         run ``top_h``, final layout at 54.0%
+   ``dbe_top``     496.800 x 248.400 um         run ``clean_b``, final layout at 54.0%
    ==============  ===========================  ==========================================
 
 The tiles are placed inside the macro. The chip places ``dbe_top`` alone,
@@ -49,10 +49,11 @@ and needs the tile's views only to time or check the macro flat.
 =======
 
 Every signal pin stands on the die edge of its interface, as the following
-table shows (run ``top_h``). Offsets are along the edge, from the die's
+table shows (run ``clean_b``, whose pins equal those of run ``top_h``).
+Offsets are along the edge, from the die's
 south-west corner.
 
-.. table:: Pin map of ``dbe_top`` (run ``top_h``)
+.. table:: Pin map of ``dbe_top`` (run ``clean_b``)
 
    =======  =====  ======  ========================================================  ==================
    Edge     Layer  Pins    Ports                                                     Offset, um
@@ -245,8 +246,9 @@ Interface, section 6).
 
 The figures that follow from a layout are collected in the two tables
 below, each with the run whose reports give it. The hand-off views of both
-levels were written from the final databases of runs ``tile_signoff_f`` and
-``top_h`` by ``make handoff``. Clock arrivals count from the clock pin, with
+levels were written from the final databases of the tile and the top of run
+``clean_b`` by ``make handoff``, whose check passed on them. The tile of
+that run is identical to the one of run ``tile_signoff_f``. Clock arrivals count from the clock pin, with
 the tiles' insertion delay from their views.
 
 .. table:: Clock and timing figures by corner
@@ -256,11 +258,11 @@ the tiles' insertion delay from their views.
    ===================================================  ===================  ===================  ==============================
    Tile insertion delay, earliest to latest register    155.8 to 208.7 ps    86.3 to 131.1 ps     ``tile_signoff_f``, tile views
    Tile skew                                            35.0 ps                                   ``tile_signoff_f``
-   Clock arrival, branch means                          677.8 to 704.8 ps    341.4 to 350.2 ps    ``top_h``
-   Macro skew across the hierarchy, on the tile views   55.1 ps              34.7 ps              ``top_h``
-   Macro skew across the hierarchy, flat                70.8 ps              72.1 ps              ``top_h``, flat timing
-   ``clk`` tree path in the macro's Liberty, min, max   559.7, 449.3 ps      325.1, 275.2 ps      ``top_h``, hand-off
-   ``ring_clk`` tree path in the Liberty, min, max      71.1, 84.6 ps        45.2, 55.0 ps        ``top_h``, hand-off
+   Clock arrival, branch means                          681.3 to 742.7 ps    353.2 to 363.4 ps    ``clean_b``
+   Macro skew across the hierarchy, on the tile views   87.8 ps              43.0 ps              ``clean_b``
+   Macro skew across the hierarchy, flat                103.5 ps             82.7 ps              ``clean_b``, flat timing
+   ``clk`` tree path in the macro's Liberty, min, max   574.9, 492.4 ps      342.2, 303.2 ps      ``clean_b``, hand-off
+   ``ring_clk`` tree path in the Liberty, min, max      71.9, 84.2 ps        46.1, 55.4 ps        ``clean_b``, hand-off
    ===================================================  ===================  ===================  ==============================
 
 The layout also fixes the following figures.
@@ -270,9 +272,9 @@ The layout also fixes the following figures.
    ==================================  ===================================  ==============================
    Figure                              Value                                Run
    ==================================  ===================================  ==============================
-   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``top_h``, hand-off
-   Longest scan chain, top's own       321 flops                            ``top_h``
-   ``VDD`` and ``VSS`` bumps           38 and 38                            ``top_h``, bump map
+   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``clean_b``, hand-off
+   Longest scan chain, top's own       321 flops                            ``clean_b``
+   ``VDD`` and ``VSS`` bumps           38 and 38                            ``clean_b``, bump map
    ==================================  ===================================  ==============================
 
 The clock tree paths of the macro's Liberty are as ``write_timing_model``

@@ -239,10 +239,177 @@ shows two pins over the slew limit (worst 324.8 ps), where the sign-off of
 run ``top_g`` found 55 at SS. Detailed route converged to no violation (4,897
 markers after its first iteration).
 
-9. Not done
-===========
+9. Hold margin of the scan inputs
+=================================
 
-``make signoff`` has not yet run from an empty build folder in one go: the
-tile and the top were built stage by stage, and the top's sign-off runs are
-recorded in ``dbe_top_signoff.rst``. The repair on the routed database is not
-applied (section 5).
+Every hold miss of the extracted tops of runs ``top_g`` and ``top_h`` was at
+a scan input: a register's ``SI`` or a tile's ``scan_in`` pin, on shift
+paths between branches of the register subtree and from the ``scan_in``
+ports. Read on the routed top of run ``top_h`` in the flow's timing, 2,300
+scan inputs lie under 80 ps of hold, most of them at 30 to 50 ps, and 21
+under 10 ps, while the repair had met 30 ps at every one on global-route
+estimates. Routing moved the capture branch's arrival by up to 59 ps on
+those few. A buffer on a scan input's own branch of the net slows no
+functional path, so the flow now pads every scan input to 50 ps of
+estimated hold, or 75 ps where the path starts at a ``scan_in`` port, whose
+budget counts from the mean arrival (``flow/dbe_top/scan_hold.tcl``).
+
+Trial ``top_i`` ran the flow from the tree on, on the stitched database of
+run ``top_h`` at 6 threads. It took three tries:
+
+- Pads made in the database at global route left the parasitics
+  inconsistent, and the next ``repair_design`` stopped with EST-0104.
+- ``insert_buffer``, which legalizes each buffer it makes, took over ten
+  minutes for the first few hundred of about 2,000.
+- Pads after the tree, made in the database on placement parasitics, and a
+  top-up after global route with ``insert_buffer``, ran in two minutes and
+  about eight. Its first run put four pads on ``scan_in[31]`` into tile 6
+  and took its setup to -31.6 ps, so an input now takes no more pads than
+  keep 40 ps of setup at 40 ps a pad.
+
+.. table:: Trial ``top_i`` (flow timing; extracted after detailed route)
+
+   ============  ========  =========  ===========  ===========
+   Stage         WNS ps    TNS ps     Hold SS ps   Hold FF ps
+   ============  ========  =========  ===========  ===========
+   11_cts        -2.2      -4.3       41.3         11.4
+   12_groute     -3.4      -6.9       19.3         4.9
+   13_droute     -20.2     -60.9      3.8          -6.8
+   14_eco        11.5      0.0        3.8          -6.8
+   ============  ========  =========  ===========  ===========
+
+The tree step padded 2,190 inputs with 3,310 buffers, and global route 310
+more with 350. Detailed route converged to no violation (6,201 markers after
+its first iteration, against 4,897 in run ``top_h``). The hold that remains
+is from ``scan_in`` ports (-6.8 ps at FF at the west pin register).
+
+10. Threshold-voltage ECO on the routed database
+================================================
+
+The last setup and slew misses of the routed top are mended by swapping
+cells between the kit's Vt flavors, which share their outline and pins, so
+that the routed wires stand (``flow/dbe_top/eco.tcl``, stage ``14_eco``).
+Each round swaps every data-path cell of the worst path to each endpoint
+under 5 ps of setup one flavor faster, and the driver of every pin over 95%
+of the slew limit, unless the cell's output has less than 15 ps of hold; and
+it swaps cells of paths under 5 ps of hold one flavor slower where their
+setup slack exceeds 40 ps. Clock cells, sequential cells and macros are
+never swapped.
+
+On the routed top of run ``top_h`` it made 30 swaps in two rounds and took
+the flow's setup at SS from -14.2 to -3.7 ps and the slew misses from two to
+none. Hold was unchanged (-28.9 ps in the flow's timing), since the cells on
+those paths are already of the slowest flavor. Its first version read path
+properties after swaps, which freed the paths and stopped the session on
+signal 11; the paths' cells are now read first.
+
+The ECO's own extraction, in the session that wrote its database, dropped
+the router's patches (section 11).
+
+11. make signoff from an empty build
+====================================
+
+In a fresh clone with an empty build folder, ``make tile-final tile-views``
+and ``make tile-signoff`` first built the tile at commit 83e41d3, at 6
+threads, in 33 minutes. It came out identical to the tile of run
+``tile_signoff_f`` (the same views, DEF and netlist, byte for byte), and its
+sign-off gave SIGNOFF PASS with 28 checks. ``make signoff`` then ran twice in
+that clone, at 8 threads (``NUM_CORES=8``); two earlier starts were stopped
+in the top's first stages when the flow changed.
+
+Run ``clean_a``, at commit 45003e8, found the tile current, since none of
+its inputs had changed, ran the tile's sign-off again (SIGNOFF PASS, 28
+checks, 7 minutes) and built the top from an empty folder. The top took 51
+minutes to GDS and 45 to sign off. The own checks passed: floorplan 44 of
+44, reset simulation, scan shift of both levels, and flat timing with stall
+slack +14.2 ps and skew 84.2 ps at SS and 79.6 ps at FF, with the two open
+rows of flat setup and hold. The top's sign-off gave SIGNOFF FAIL:
+
+- Setup met (+6.1 ps) and slew met, so the four setup and slew rows of
+  ``signoff/pending`` were found stale.
+- Hold missed at one endpoint, ``scan_in[80]`` into the west pin register's
+  ``SI``: -7.9 ps at TT and -13.9 ps at FF. After the tree its setup was
+  estimated at 60 ps (159 ps extracted), so the pads' setup rule gave it no
+  pad.
+- Routing, DRC and LVS failed: the minimum-area rule at 22,329 places in the
+  routing check, the V1 enclosure at 15,331 in the deck's, and one M2 wire
+  end missing from the GDS. The ECO stage had extracted in the session that
+  wrote its database, which drops the router's patches.
+- The record failed on cell area (2,862.8 against 2,602.5 um2, from the pads)
+  and wire length (+3%).
+
+Flat timing of run ``clean_a`` gave setup -26.3 ps at SS, from
+``scan_in[46]`` through tile 9's ``scan_in`` pin and the tile's hold buffer,
+which the long wire to the pin drives at 125 ps of slew, and hold -6.2 ps at
+FF at the same west pin register.
+
+Commit b7bc249 moves the ECO's extraction into a session of its own
+(``eco_extract.tcl``) and pads a register's ``SI`` from a ``scan_in`` port at
+30 ps of setup a pad with no floor. Run ``clean_b`` is ``make signoff`` at
+commit 61558ab in the same clone and build folder, with
+``TOP_SIGNOFF_ARGS=--record``, since the pads move the recorded cell area.
+Make found the tile and the top up to their stitched database current and
+rebuilt the top from its tree.
+
+.. table:: Top at each stage of run ``clean_b`` (flow timing)
+
+   ============  ========  =========  ===========  ===========
+   Stage         WNS ps    TNS ps     Hold SS ps   Hold FF ps
+   ============  ========  =========  ===========  ===========
+   11_cts        -1.6      -3.0       48.0         11.4
+   12_groute     12.9      0.0        22.4         10.5
+   13_droute     -22.4     -63.0      31.5         -13.9
+   14_eco        -12.7     -24.0      31.5         -13.9
+   final         -7.6      -20.5      37.2         -1.2
+   ============  ========  =========  ===========  ===========
+
+The tree step padded 2,218 scan inputs with 3,322 buffers and global route
+311 more with 343. Detailed route converged to no violation (5,872 markers
+after its first iteration). The ECO made 25 swaps (17 for setup, 3 for
+slew, 5 for hold) and then found nothing more to swap. The remaining setup
+paths, from ``m_dose_tready`` into the output register, hold only SLVT cells
+but one RVT buffer (``split10017``), which the ECO did not swap; why was not
+traced. The flow's final setup figure (-7.6 ps) is 2.3 ps worse than
+sign-off's on the same layout.
+
+The top's sign-off (with ``--record``) and the own checks of run
+``clean_b`` gave the following. The tile's sign-off gave SIGNOFF PASS again.
+
+.. table:: Run ``clean_b`` against run ``clean_a``
+
+   ======================================  ==========================  ==========================
+   Item                                    ``clean_a``                 ``clean_b``
+   ======================================  ==========================  ==========================
+   Setup, SS                               +6.1 ps                     -5.3 ps at 4 endpoints
+   Output setup, SS                        met                         -2.2 ps at 1 endpoint
+   Hold, TT and FF                         -7.9 and -13.9 ps           met and -0.2 ps
+   Slew                                    met                         met
+   LVS                                     1 wire end missing          passed
+   DRC and routing                         over 20,000 markers         none
+   Flat setup, SS                          -26.3 ps (scan path)        -39.4 ps (scan path)
+   Flat hold, FF                           -6.2 ps                     +9.6 ps
+   Flat stall slack, SS                    +14.2 ps                    +33.8 ps
+   Flat skew, SS and FF                    84.2 and 79.6 ps            103.5 and 82.7 ps
+   ======================================  ==========================  ==========================
+
+The pads closed hold but for 0.2 ps at one scan input. The setup misses are
+at ``m_dose_tready`` into the output register's data multiplexer (-5.3 ps)
+and at tile 5's ``scan_out`` through the top's port buffers (-2.2 ps). The
+port buffers are SLVT already, and the first path's cells are SLVT but for
+the one buffer above, so the routing-free ECO did not reach them. The flat
+skew at SS rose to 103.5 ps, over the 100 ps limit: on the tile views the
+tiles' registers arrive at 742.7 ps on average, against 707.3 to 713.1 ps
+for the top's registers; why the two subtrees ended 30 ps apart after their
+alignment was not traced. The flat setup miss is on the scan path from
+``scan_in[14]`` into tile 2, whose port buffer drives 25.7 fF to the tile's
+pin at 217 ps of slew, so that the tile's first buffer takes 136.5 ps. The
+tile's views give their inputs scalar setup times, taken at an ideal
+transition, so only flat timing sees it.
+
+12. Not done
+============
+
+``make signoff`` ran in one go from an empty build folder only as run
+``clean_a``; run ``clean_b`` continued in its build folder from the top's
+tree. The hold repair by buffers on the routed database is not applied
+(section 5); the ECO swaps Vt flavors only.

@@ -161,9 +161,56 @@ at SS) and scan shift paths into window and line-store registers (-18 to
 to 50 ps from it. The data slew misses lie on line-store gates and the
 output skid's data inputs, on routed wires longer than the estimates.
 
-6. Not done
+6. Runs of make signoff
+=======================
+
+``make signoff`` runs ``signoff run`` on both levels after building them
+(``dbe_top_closure.rst``, section 11). Run ``clean_a`` (commit 45003e8) built
+both from an empty build folder; run ``clean_b`` (commit 61558ab) rebuilt
+the top from its tree in the same folder and passed ``--record`` to the top's
+run, since the scan-input pads moved the recorded cell area by 10%. The
+tile's run gave SIGNOFF PASS with 28 checks both times, in 7 minutes.
+
+.. table:: Sign-off of the top in the runs of make signoff (timing figures at their worst corner)
+
+   ===========================  ==========================  ==========================
+   Figure                       ``clean_a``                 ``clean_b``
+   ===========================  ==========================  ==========================
+   Setup, functional, SS        +6.1 ps                     -5.3 ps at 4 endpoints
+   Output setup, SS             met                         -2.2 ps at 1 endpoint
+   Hold, worst corner           -13.9 ps at FF, 1 endpoint  -0.2 ps at FF, 1 endpoint
+   Data slew, SS                met                         met
+   LVS                          1 wire end missing in GDS   passed
+   DRC and routing              over 20,000 markers         none
+   Static IR drop, VDD          1.10%                       1.12%
+   Power, TT                    133.1 mW                    133.1 mW
+   Record                       cell area and wire length   renewed (``--record``)
+                                moved past 2%
+   Checks passed                24                          27
+   ===========================  ==========================  ==========================
+
+Both runs gave SIGNOFF FAIL. In run ``clean_a`` the ECO stage had written its
+database after extracting in the same session, which drops the router's
+patches: the routing check found the minimum-area rule broken at 22,329
+places and the deck the V1 enclosure at 15,331, and one M2 wire end of the
+database was missing from the GDS. Its rows of ``signoff/pending`` for setup,
+output setup, hold at SS and TT and slew were found stale, and hold missed at
+one scan input (``scan_in[80]`` into the west pin register, -13.9 ps at FF),
+which the pads' setup rule had left without a pad. Run ``clean_b`` extracts
+in a session of its own and pads that kind of input. It misses setup by 5.3
+ps at four output-register inputs behind ``m_dose_tready``, output setup by
+2.2 ps at ``scan_out[26]``, and hold by 0.2 ps at FF at ``scan_in[80]``'s
+register, and finds the remaining rows of run ``top_h`` stale; it passes
+DRC, routing and LVS, and ``electrical`` failed only on those stale slew
+rows. The rows of
+``signoff/pending`` now give run ``clean_b``'s figures. Timing, power and IR
+rest on the tile's views and on the SRAM's typical-only Liberty, so they are
+estimates.
+
+7. Not done
 ===========
 
-The hold and slew repair on the routed database diverged in detailed route
-(``dbe_top_closure.rst``, section 5), so no repair after routing was applied.
-``make signoff`` has not run end to end in one go.
+The hold repair by buffers on the routed database diverged in detailed route
+(``dbe_top_closure.rst``, section 5); the ECO stage swaps Vt flavors only.
+No run has yet given SIGNOFF PASS at the top, so no release run with
+``--release`` was made.

@@ -55,3 +55,12 @@ top_h_groute,dbe_top,12_groute hold margin 30 ps and slew margin 20%,7.2,0.0,-8.
 top_h_droute,dbe_top,13_droute,,,,0,0,,,dbe_top_closure.rst
 top_h_final,dbe_top,final (extracted),-1.2,-2.2,-21.8,0,0,,,dbe_top_closure.rst
 top_h_signoff,dbe_top,final (SIGNOFF FAIL: setup 1.2 ps and hold and slew open),-2.3,,-17.8,0,0,2602.5,,dbe_top_signoff.rst
+top_i_cts,dbe_top,11_cts scan-input pads 50/75 ps,-2.2,-4.3,11.4,,,,,dbe_top_closure.rst
+top_i_groute,dbe_top,12_groute scan-input pads topped up,-3.4,-6.9,4.9,0,,,,dbe_top_closure.rst
+top_i_eco,dbe_top,14_eco Vt swaps (extracted),11.5,0.0,-6.8,,0,,,dbe_top_closure.rst
+tile_clean_a,dbe_tile,make signoff from an empty build (SIGNOFF PASS; identical to tile_signoff_f),66.6,,12.8,0,0,2007.5,,dbe_top_closure.rst
+top_clean_a_final,dbe_top,final (make signoff from an empty build; flow timing),7.1,0.0,-15.7,0,0,,,dbe_top_closure.rst
+top_clean_a_signoff,dbe_top,final (SIGNOFF FAIL: ECO dropped the router's patches; hold at one scan input),6.1,,-13.9,0,16730,2862.8,24391,dbe_top_signoff.rst
+tile_clean_b,dbe_tile,make signoff in clean_a's build (SIGNOFF PASS),66.6,,12.8,0,0,2007.5,,dbe_top_closure.rst
+top_clean_b_final,dbe_top,final (rebuilt from the tree; flow timing),-7.6,-20.5,-1.2,0,0,,,dbe_top_closure.rst
+top_clean_b_signoff,dbe_top,final (SIGNOFF FAIL: setup 5.3 ps and hold 0.2 ps open),-5.3,,-0.2,0,0,2859.5,24353,dbe_top_signoff.rst

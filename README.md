@@ -10,23 +10,25 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 
 ![Routed engine top](runs/dbe_top_final.png)
 
-**Status: not signed off.** The tile, `dbe_tile`, is signed off: its full
-`signoff` run on the frozen RTL gives SIGNOFF PASS (run `tile_signoff_f`, with
-output port cells at the pins and a clock tree of four levels). The top,
-`dbe_top`, is routed to GDS at 54% on the outline of the specification with
-no router violation. Its full `signoff` run in both modes at SS, TT and FF
-(run `top_h`) passes 27 checks, among them function, equivalence, placement,
-routing, LVS, DRC, grid, IR drop, power, clocks and constraints, and gives
-SIGNOFF FAIL on timing: setup misses by 1.2 ps at one SRAM input and by
-2.3 ps at two functional `scan_out` ports, hold by 17.8 ps on scan input and
-shift paths, and slew by 4.8 ps at two pins. Each stands in
-`signoff/pending` with its figure, and the rows that the run found stale are
-removed. The project's flat timing across the hierarchy meets skew (70.8 ps
-at SS, 72.1 ps at FF) and stall slack, and misses setup by 10.7 ps and hold
-by 8.8 ps on scan paths. `runs/dbe_top_closure.rst` and
-`runs/dbe_top_signoff.rst` give the causes. The top's figures below come from
-run `top_h` on commit 6248663, the tile's from commit 4bf90dd, and the others
-from the runs named in the table, recorded in `runs/`.
+**Status: not signed off.** In a fresh clone with an empty build folder,
+make built the tile and then ran `make signoff`, which built the top from
+an empty folder (run `clean_a`, commit 45003e8), and again in that build
+after two fixes, from the top's tree on (run `clean_b`, commit 61558ab),
+whose figures this README gives. The tile, `dbe_tile`, is signed off: built
+from synthesis it came out identical to run `tile_signoff_f`, and its
+`signoff` run gives SIGNOFF PASS. The top, `dbe_top`, is routed to GDS at 54% on the outline of
+the specification with no router violation. Its `signoff` run in both modes
+at SS, TT and FF passes DRC, routing, LVS, grid, IR drop, power, clocks,
+constraints, function and equivalence, and gives SIGNOFF FAIL on timing:
+setup misses by 5.3 ps at four output-register inputs behind
+`m_dose_tready`, output setup by 2.2 ps at one functional `scan_out` port,
+and hold by 0.2 ps at FF at one scan input. The project's flat timing across
+the hierarchy meets hold and stall slack, and misses setup by 39.4 ps on a
+scan path into a tile and skew by 3.5 ps at SS (103.5 ps). Each miss stands
+in `signoff/pending` with its figure and cause; `runs/dbe_top_closure.rst`
+and `runs/dbe_top_signoff.rst` give the runs. The figures below come from
+run `clean_b` on commit 61558ab unless the table names another run; run
+`tile_signoff_f` is of commit 4bf90dd, and its tile equals run `clean_b`'s.
 
 ## Targets
 
@@ -35,30 +37,30 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
-| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top -1.2 ps at one SRAM input, -2.3 ps at two functional `scan_out` ports | `tile_signoff_f`, `top_h` | top open |
-| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps, top -17.8 ps at TT (scan input and shift paths) | `tile_signoff_f`, `top_h` | top open |
-| Data slew | at most 320 ps | top: 2 pins over, worst 324.8 ps at SS | `top_h` | open |
+| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top -5.3 ps at 4 endpoints behind `m_dose_tready`, -2.2 ps at one functional `scan_out` port | `tile_signoff_f`, `clean_b` | top open |
+| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top -0.2 ps at FF at one scan input, met at SS and TT | `tile_signoff_f`, `clean_b` | top open |
+| Data slew | at most 320 ps | met | `clean_b` | met |
 | Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +13.9 ps at SS into tile 1's window gate | `make check-flat` on `top_h` | met |
-| Setup and hold, flat across the hierarchy | no negative slack | setup -10.7 ps at SS, hold -8.8 ps at FF, both on scan paths | `make check-flat` on `top_h` | open |
-| Clock skew across the hierarchy | at most 100 ps | 70.8 ps at SS, 72.1 ps at FF, flat | `make check-flat` on `top_h` | met |
-| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | met | `top_h` | met |
-| SLVT share | at most 28% of cells | tile 0.2%, top 5.3% (final layouts) | floorplan check on `tile_signoff_f`, `top_h` | met |
-| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `tile_signoff_f`, `top_g` | met |
+| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +33.8 ps at SS into tile 14's window gate | `make check-flat` on `clean_b` | met |
+| Setup and hold, flat across the hierarchy | no negative slack | setup -39.4 ps at SS on a scan path into tile 2; hold +9.6 ps at FF | `make check-flat` on `clean_b` | setup open |
+| Clock skew across the hierarchy | at most 100 ps | 103.5 ps at SS, 82.7 ps at FF, flat | `make check-flat` on `clean_b` | open at SS |
+| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | met | `clean_b` | met |
+| SLVT share | at most 28% of cells | tile 0.2%, top 4.4% (final layouts) | floorplan check on `clean_b` | met |
+| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `clean_b` | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
 | Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
-| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 20,885 placed with tree and repair buffers | `top_h` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.09% | `tile_signoff_f`, `top_h` | met |
+| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 24,353 placed with tree, repair and scan-input hold buffers | `clean_b` | planned size corrected |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.12% (VDD), 0.99% (VSS) | `tile_signoff_f`, `clean_b` | met |
 | Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both runs | met |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `tile_signoff_f` | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; setup, hold and slew open | `top_h` | open |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tile_signoff_f`, `clean_a`, `clean_b` | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; setup and hold open | `clean_b` | open |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
-estimates. The top draws 131.6 mW at TT on the workload (run `top_h`).
+estimates. The top draws 133.1 mW at TT on the workload (run `clean_b`).
 
 Mutants: every mutant drawn by the sign-off command is caught, at the top 30
 of 30 and 20 of 20 in control logic. An inverted SRAM clock gives the same
@@ -109,7 +111,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make tile-signoff`, `make top-signoff` | `signoff run` on a final level |
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
-| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); takes hours and runs outside CI, and has not yet run end to end in one go |
+| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); about 95 minutes for the top from an empty folder and both sign-off runs at `NUM_CORES=8` (run `clean_a`), and 33 minutes more for the tile at 6 threads; outside CI; `TOP_SIGNOFF_ARGS=--record` renews the top's recorded figures |
 | `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup and slew misses and needs no routing; part of `make top-gds` |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
