@@ -152,8 +152,9 @@ tile-early: $(TILE)/7_dplace.odb
 	signoff run signoff/dbe_tile.toml --early $<
 
 # Sign-off of the final tile
+# TILE_SIGNOFF_ARGS passes more options, such as --release.
 tile-signoff: $(TILE)/final.odb $(TILE)/final.gds
-	signoff run signoff/dbe_tile.toml -j $(NUM_CORES)
+	signoff run signoff/dbe_tile.toml -j $(NUM_CORES) $(TILE_SIGNOFF_ARGS)
 
 tile-clean:
 	rm -rf $(TILE)
