@@ -18,8 +18,14 @@
 #   - hold: every data-path cell of the worst path to each endpoint under
 #     the hold margin goes one flavor slower (SL to L, L to R), unless its
 #     output has less setup slack than the setup guard.
-# Sequential cells, clock gates, clock-tree cells, the tile and the SRAMs
-# are never swapped.
+# Sequential cells, clock gates, the tile and the SRAMs are never swapped,
+# and clock buffers only in two steps after the rounds:
+#   - the 16 tile pin buffers go one flavor faster, at most twice, while the
+#     tiles' registers arrive more than 10 ps after the top's at SS, unless
+#     that costs setup or adds hold misses;
+#   - for each remaining hold miss, the buffer that drives the capturing
+#     register's clock goes one flavor faster, where every register on its
+#     net keeps 40 ps of setup.
 
 source flow/common/corners.tcl
 source flow/common/cell_report.tcl
@@ -32,8 +38,11 @@ source flow/common/place.tcl
 
 set block [ord::get_db_block]
 
-# Margins and guards in ps; the slew margin as a fraction of the limit
-set setup_margin 5.0
+# Margins and guards in ps; the slew margin as a fraction of the limit. The
+# setup margin covers the flow's timing of the ports, which read 5.3 ps of
+# slack at the output register behind m_dose_tready where sign-off read
+# -5.3 ps (run clean_b).
+set setup_margin 20.0
 set hold_margin  5.0
 set slew_limit   320.0
 set slew_margin  0.05
@@ -256,6 +265,145 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   incr total [dict size $swaps]
   flush $log
+}
+puts $log "$total swaps on data paths"
+
+# ----------------------------------------------------------------------------
+# Clock-side swaps
+# ----------------------------------------------------------------------------
+
+# Mean clock arrival at SS of the tiles' registers (tile pin and the view's
+# insertion) and of the top's registers, from report_hierarchy_skew
+proc subtree_means {file} {
+  report_hierarchy_skew $file
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set tile ""
+  set count 0
+  set sum 0.0
+  foreach line $lines {
+    if {[string match "Skew across the hierarchy at SS*" $line]} {
+      break
+    }
+    if {[regexp {^tile registers\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $line -> mean]} {
+      set tile $mean
+    } elseif {[regexp {^(gated|free) registers\s+(\d+)\s+[-0-9.]+\s+([-0-9.]+)} $line -> kind pins mean]} {
+      incr count $pins
+      set sum [expr {$sum + $pins * $mean}]
+    }
+  }
+  if {$tile eq "" || $count == 0} {
+    error "eco: no subtree means at SS in $file"
+  }
+  return [list $tile [expr {$sum / $count}]]
+}
+
+# Endpoints under zero hold, and the worst setup slack
+proc hold_misses {} {
+  return [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
+}
+proc worst_setup {} {
+  set worst ""
+  foreach corner {SS FF} {
+    set slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Tile pins: the two subtrees are aligned on global-route parasitics and on
+# the tile's view. While the routed tiles' registers arrive later than the
+# top's by more than tile_lag at SS, for at most two steps, the 16 tile pin
+# buffers go one flavor faster, unless that costs setup or adds hold misses.
+# One step brought the tiles of run clean_b's top 12.8 ps earlier, its skew
+# on the tile views from 87.8 to 73.7 ps, and its scan_out[26] from -12.7 to
+# +1.3 ps of setup in the flow's timing.
+set tile_lag 10.0
+lassign [subtree_means $dir/scratch/14_eco_skew_before.rpt] tile_mean top_mean
+puts $log [format "tiles' mean arrival at SS %.1f ps, top registers' %.1f ps" $tile_mean $top_mean]
+for {set step 1} {$step <= 2 && $tile_mean - $top_mean > $tile_lag} {incr step} {
+  set setup_before [worst_setup]
+  set holds_before [hold_misses]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_tile_pin_\d+_buffer$} [$inst getName]]} {
+      set master [flavor_step [[$inst getMaster] getName] faster]
+      if {$master ne ""} {
+        lappend swapped [$inst getName] [[$inst getMaster] getName]
+        replace_cell [$inst getName] $master
+      }
+    }
+  }
+  if {[llength $swapped] == 0} {
+    break
+  }
+  set setup_after [worst_setup]
+  set holds_after [hold_misses]
+  if {$setup_after < $setup_before || $holds_after > $holds_before} {
+    foreach {name master} $swapped {
+      replace_cell $name $master
+    }
+    puts $log [format "tile pins, step %d: undone, since setup went from %.1f to %.1f ps and hold misses from %d to %d" \
+      $step $setup_before $setup_after $holds_before $holds_after]
+    break
+  }
+  lassign [subtree_means $dir/scratch/14_eco_skew_step$step.rpt] tile_mean top_mean
+  puts $log [format "tile pins, step %d: %d buffers one flavor faster; tiles' mean now %.1f ps; setup %.1f to %.1f ps, hold misses %d to %d" \
+    $step [expr {[llength $swapped] / 2}] $tile_mean $setup_before $setup_after $holds_before $holds_after]
+  incr total [expr {[llength $swapped] / 2}]
+}
+
+# Hold misses that slower data cells could not mend: the buffer that drives
+# the capturing register's clock goes one flavor faster, once, where every
+# register on its net keeps clock_setup_guard of setup. The buffer moves
+# its registers' clock earlier by about 1.7 ps at FF and 3.5 ps at SS.
+set clock_setup_guard 40.0
+set drivers {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $end]
+  set clock [[$iterm getInst] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  foreach candidate [[$clock getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      dict set drivers [[$candidate getInst] getName] [$clock getNet]
+    }
+  }
+}
+dict for {name net} $drivers {
+  set inst [$block findInst $name]
+  set master [flavor_step [[$inst getMaster] getName] faster]
+  if {$master eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set worst ""
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    foreach pin_name {D SI} {
+      set pin [timer_pin [$sink getInst] $pin_name]
+      if {$pin ne "NULL"} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  if {$worst ne "" && $worst > $clock_setup_guard} {
+    puts $log [format "clock  %-48s %s -> %s (setup of its registers %.1f ps)" $name [[$inst getMaster] getName] $master $worst]
+    replace_cell $name $master
+    incr total
+  }
 }
 puts $log "$total swaps"
 close $log
