@@ -635,6 +635,15 @@ keep common-path credit only up to the tree builder's third level (about
 on-chip variation is the larger part of the hold margin that the scan
 inputs are given (section 9.3).
 
+After routing, the ECO stage swaps clock buffers between Vt flavors, which
+changes no wire. While the tiles' registers arrive more than 10 ps after
+the top's at SS, the 16 tile pin buffers go one flavor faster, at most
+twice; on the release layout (run ``clean_c``) this took them to SLVT and
+the tiles' lag from 30.1 to 10.6 ps. The buffer that drives the clock of a
+register that still misses hold goes one flavor faster where every register
+on its net keeps 40 ps of setup; five leaves of the west input stage took
+LVT so.
+
 The tile's tree has four levels below its clock pin: a buffer at the pin, a
 branch buffer for each group of at most eight clock gates, the gate, and one
 leaf buffer for about 12 registers. The tile's flow sizes each gate to the
@@ -727,7 +736,9 @@ location after placement, hold at most 400 flops, never mix ``clk`` and
 ``ring_clk``, and never end on a synchronizer's first stage. The tile has 5
 chains and the top 8 of its own, so ``scan_in`` and ``scan_out`` are 88 bits
 wide. Flops and clock cells are RVT, logic may use LVT and SLVT, and SLVT is
-kept to at most 28% of cells.
+kept to at most 28% of cells. The ECO stage on the routed top is the one
+exception for clock cells: it may take the 16 tile pin buffers up to SLVT
+and a register leaf's buffer to LVT (section 9.1).
 
 Every scan input, a register's ``SI`` or a tile's ``scan_in`` pin, is
 padded after the tree to 50 ps of estimated hold slack at SS and FF, or 75

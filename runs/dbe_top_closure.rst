@@ -406,10 +406,84 @@ pin at 217 ps of slew, so that the tile's first buffer takes 136.5 ps. The
 tile's views give their inputs scalar setup times, taken at an ideal
 transition, so only flat timing sees it.
 
-12. Not done
+12. Clock-side ECO and the release run
+=======================================
+
+The misses of run ``clean_b`` lay where the data-path swaps could not reach:
+cells of the fastest flavor on the paths to the ports, and RVT buffers on
+the one scan input short of hold. Tried on a copy of run ``clean_b``'s
+routed database in the flow's timing:
+
+- The 16 tile pin buffers one flavor faster brought the tiles' registers
+  12.8 ps earlier at SS, took ``scan_out[26]`` from -12.7 to +1.3 ps of
+  setup and the skew on the tile views from 87.8 to 73.7 ps, and cut the
+  endpoints under 0 ps of hold in the flow's timing from 21 to 18.
+- ``split10017`` to SLVT took the output register behind ``m_dose_tready``
+  from +5.3 to +21.2 ps in the flow's timing. The ECO had not swapped it,
+  since its setup margin of 5 ps lay under the 10.6 ps by which the flow's
+  timing reads that port path better than sign-off.
+- The buffer that drives the west pin register's clock, one flavor faster,
+  took its scan input's hold from -13.9 to -12.1 ps in the flow's timing,
+  whose port budgets read this path 13.7 ps worse than sign-off.
+
+The ECO stage now holds a setup margin of 20 ps and ends with two clock-side
+steps (``flow/dbe_top/eco.tcl``). The tile pin buffers go one flavor faster,
+at most twice, while the tiles' registers arrive more than 10 ps after the
+top's at SS and neither setup nor the count of hold misses gets worse. The
+buffer that drives the clock of each register that still misses hold goes
+one flavor faster, where every register on its net keeps 40 ps of setup.
+
+A run of ``slack`` and ``electrical`` alone on the layout of run ``clean_b``
+with its rows in ``signoff/pending`` gave SIGNOFF PARTIAL, ``electrical``
+passed and ``slack`` open, so those rows stood as written.
+
+Run ``clean_c`` is ``make signoff`` at commit 7a63c20 in the same clone and
+build folder, with ``TILE_SIGNOFF_ARGS=--release`` and
+``TOP_SIGNOFF_ARGS=--release``. Its rows of ``signoff/pending`` for the
+top's setup and hold and for the flat skew were removed before it, since
+the trial above showed them closing. Make rebuilt the top from its ECO
+stage. The ECO made 62 swaps on data paths, took the tile pin buffers
+two flavors faster (the tiles' lag from 30.1 to 10.6 ps) and the five clock
+buffers that drive the west pin registers one flavor faster, and the flow's setup at
+SS went from -22.4 to +8.6 ps.
+
+Run ``clean_c`` passed every step of ``make signoff`` (10 of 10, in 51
+minutes). Both levels gave SIGNOFF PASS under the release bars:
+
+- ``dbe_tile``: SIGNOFF PASS, 28 checks, with ``--release``.
+- ``dbe_top``: SIGNOFF PASS, 30 checks, with ``--release``. Setup +7.2 ps
+  at SS (``m_dose_tready`` into the output register), hold +2.2 ps at FF
+  (``scan_in[80]`` into the west pin register), +15.6 ps at TT and +37.2 ps
+  at SS, slew met, DRC, routing and LVS clean, IR drop 1.12% on VDD and
+  0.99% on VSS, 133.2 mW at TT, and the recorded figures within 2%.
+
+.. table:: Own checks of run ``clean_c``
+
+   ==============================  ==============================================
+   Check                           Result
+   ==============================  ==============================================
+   Floorplan and scan targets      44 of 44
+   Reset simulation                pass
+   Scan shift, tile and top        pass, all 88 chains
+   Flat stall slack                +18.2 ps at SS, +387.4 ps at FF
+   Flat skew                       82.0 ps at SS, 74.4 ps at FF
+   Flat hold                       +9.6 ps at FF
+   Flat setup                      -36.1 ps at SS, open: the scan path from
+                                   ``scan_in[14]`` into tile 2 (section 11)
+   ==============================  ==============================================
+
+On the tile views the tiles' registers now arrive at 723.2 ps on average
+at SS and the top's at 706.0 to 713.1 ps, and the skew there is 68.9 ps at
+SS and 42.4 ps at FF. The flat setup miss is the one open item; it is a
+scan path timed at the functional period, which the tile's views do not
+show (section 11).
+
+13. Not done
 ============
 
-``make signoff`` ran in one go from an empty build folder only as run
-``clean_a``; run ``clean_b`` continued in its build folder from the top's
-tree. The hold repair by buffers on the routed database is not applied
-(section 5); the ECO swaps Vt flavors only.
+``make signoff`` ran from an empty build folder only as run ``clean_a``;
+runs ``clean_b`` and ``clean_c`` continued in its build folder from the
+top's tree and from its ECO stage. The hold repair by buffers on the routed
+database is not applied (section 5); the ECO swaps Vt flavors only. The
+register subtree's latency (about 700 ps at SS) and its balancing in the
+branches are as built (specification, section 9.1).

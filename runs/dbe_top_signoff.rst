@@ -207,10 +207,41 @@ rows. The rows of
 rest on the tile's views and on the SRAM's typical-only Liberty, so they are
 estimates.
 
-7. Not done
+7. Release run
+==============
+
+Run ``clean_c`` is ``make signoff`` at commit 7a63c20 in the same clone and
+build folder, with ``--release`` passed to both levels' sign-off
+(``dbe_top_closure.rst``, section 12). The top was rebuilt from its ECO
+stage, whose clock-side swaps are new. Both levels gave SIGNOFF PASS:
+
+.. table:: Release run ``clean_c``
+
+   ===========================  ==========================  ==========================
+   Figure                       ``dbe_tile``                ``dbe_top``
+   ===========================  ==========================  ==========================
+   Verdict                      SIGNOFF PASS, 28 checks     SIGNOFF PASS, 30 checks
+   Release bars                 passed                      passed
+   Setup, worst mode, SS        +66.6 ps                    +7.2 ps
+   Hold, worst corner           +12.8 ps at FF              +2.2 ps at FF
+   Static IR drop, VDD          0.208%                      1.12%
+   Power, TT                    3.41 mW                     133.2 mW
+   Clock skew                   35.0 ps                     69.7 ps
+   Port skew                    14.7 ps                     32.9 ps
+   ===========================  ==========================  ==========================
+
+The top's recorded figures (``runs/signoff.csv``, from run ``clean_b``) held
+within 2%. Before the run, the rows of ``signoff/pending`` for the top's
+setup and hold were removed, since a trial of the ECO on a copy of run
+``clean_b``'s routed top had shown them closing; no row of the top is left.
+Timing, power and IR rest on the tile's views and on the SRAM's
+typical-only Liberty, so the top's figures are estimates.
+
+8. Not done
 ===========
 
 The hold repair by buffers on the routed database diverged in detailed route
 (``dbe_top_closure.rst``, section 5); the ECO stage swaps Vt flavors only.
-No run has yet given SIGNOFF PASS at the top, so no release run with
-``--release`` was made.
+The release run continued in the build folder of run ``clean_a`` from the
+top's ECO stage; ``make signoff`` ran from an empty build folder only as
+run ``clean_a``.

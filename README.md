@@ -10,25 +10,23 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 
 ![Routed engine top](runs/dbe_top_final.png)
 
-**Status: not signed off.** In a fresh clone with an empty build folder,
-make built the tile and then ran `make signoff`, which built the top from
-an empty folder (run `clean_a`, commit 45003e8), and again in that build
-after two fixes, from the top's tree on (run `clean_b`, commit 61558ab),
-whose figures this README gives. The tile, `dbe_tile`, is signed off: built
-from synthesis it came out identical to run `tile_signoff_f`, and its
-`signoff` run gives SIGNOFF PASS. The top, `dbe_top`, is routed to GDS at 54% on the outline of
-the specification with no router violation. Its `signoff` run in both modes
-at SS, TT and FF passes DRC, routing, LVS, grid, IR drop, power, clocks,
-constraints, function and equivalence, and gives SIGNOFF FAIL on timing:
-setup misses by 5.3 ps at four output-register inputs behind
-`m_dose_tready`, output setup by 2.2 ps at one functional `scan_out` port,
-and hold by 0.2 ps at FF at one scan input. The project's flat timing across
-the hierarchy meets hold and stall slack, and misses setup by 39.4 ps on a
-scan path into a tile and skew by 3.5 ps at SS (103.5 ps). Each miss stands
-in `signoff/pending` with its figure and cause; `runs/dbe_top_closure.rst`
-and `runs/dbe_top_signoff.rst` give the runs. The figures below come from
-run `clean_b` on commit 61558ab unless the table names another run; run
-`tile_signoff_f` is of commit 4bf90dd, and its tile equals run `clean_b`'s.
+**Status: signed off by `signoff` at both levels, with one own check
+open.** In a fresh clone with an empty build folder, make built the tile and
+then ran `make signoff`, which built the top from an empty folder (run
+`clean_a`, commit 45003e8); after fixes it ran twice more in that build,
+from the top's tree (run `clean_b`, commit 61558ab) and from its ECO stage
+(run `clean_c`, commit 7a63c20, the release run of 1.0). In run `clean_c`
+every step of `make signoff` passed, and `signoff run --release` gives
+SIGNOFF PASS for the tile, `dbe_tile` (28 checks), and for the top,
+`dbe_top` (30 checks, routed to GDS at 54% on the outline of the
+specification). The project's flat timing across the hierarchy meets stall
+slack, hold and skew, and misses setup by 36.1 ps on a scan path from
+`scan_in[14]` into tile 2, timed at the functional period; it stands in
+`signoff/pending` with its cause. Release 1.0 is described in
+`doc/release_1.0.rst`, and the runs in `runs/dbe_top_closure.rst` and
+`runs/dbe_top_signoff.rst`. The figures below come from run `clean_c` on
+commit 7a63c20 unless the table names another run; run `tile_signoff_f` is
+of commit 4bf90dd, and its tile equals run `clean_c`'s.
 
 ## Targets
 
@@ -37,30 +35,30 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
-| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top -5.3 ps at 4 endpoints behind `m_dose_tready`, -2.2 ps at one functional `scan_out` port | `tile_signoff_f`, `clean_b` | top open |
-| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top -0.2 ps at FF at one scan input, met at SS and TT | `tile_signoff_f`, `clean_b` | top open |
-| Data slew | at most 320 ps | met | `clean_b` | met |
+| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top +7.2 ps | `tile_signoff_f`, `clean_c` | met |
+| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top +2.2 ps at FF | `tile_signoff_f`, `clean_c` | met |
+| Data slew | at most 320 ps | met | `clean_c` | met |
 | Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +33.8 ps at SS into tile 14's window gate | `make check-flat` on `clean_b` | met |
-| Setup and hold, flat across the hierarchy | no negative slack | setup -39.4 ps at SS on a scan path into tile 2; hold +9.6 ps at FF | `make check-flat` on `clean_b` | setup open |
-| Clock skew across the hierarchy | at most 100 ps | 103.5 ps at SS, 82.7 ps at FF, flat | `make check-flat` on `clean_b` | open at SS |
-| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | met | `clean_b` | met |
-| SLVT share | at most 28% of cells | tile 0.2%, top 4.4% (final layouts) | floorplan check on `clean_b` | met |
-| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `clean_b` | met |
+| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +18.2 ps at SS into tile 14's window gate | `make check-flat` on `clean_c` | met |
+| Setup and hold, flat across the hierarchy | no negative slack | setup -36.1 ps at SS on a scan path into tile 2; hold +9.6 ps at FF | `make check-flat` on `clean_c` | setup open |
+| Clock skew across the hierarchy | at most 100 ps | 82.0 ps at SS, 74.4 ps at FF, flat | `make check-flat` on `clean_c` | met |
+| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | 32.9 ps, 29.3 ps | `clean_c` | met |
+| SLVT share | at most 28% of cells | tile 0.2%, top 4.5% (final layouts) | floorplan check on `clean_c` | met |
+| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `clean_c` | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
 | Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
-| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 24,353 placed with tree, repair and scan-input hold buffers | `clean_b` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.12% (VDD), 0.99% (VSS) | `tile_signoff_f`, `clean_b` | met |
+| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 24,353 placed with tree, repair and scan-input hold buffers | `clean_c` | planned size corrected |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.12% (VDD), 0.99% (VSS) | `tile_signoff_f`, `clean_c` | met |
 | Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both runs | met |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tile_signoff_f`, `clean_a`, `clean_b` | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; setup and hold open | `clean_b` | open |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | `clean_c` | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | `clean_c` | met |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
-estimates. The top draws 133.1 mW at TT on the workload (run `clean_b`).
+estimates. The top draws 133.2 mW at TT on the workload (run `clean_c`).
 
 Mutants: every mutant drawn by the sign-off command is caught, at the top 30
 of 30 and 20 of 20 in control logic. An inverted SRAM clock gives the same
@@ -91,7 +89,7 @@ where the advance logic and the root of the clock tree stand.
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release notes of 1.0 |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools and commands
