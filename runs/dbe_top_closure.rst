@@ -412,7 +412,7 @@ transition, so only flat timing sees it.
 The misses of run ``clean_b`` lay where the data-path swaps could not reach:
 cells of the fastest flavor on the paths to the ports, and RVT buffers on
 the one scan input short of hold. Tried on a copy of run ``clean_b``'s
-routed database in the flow's timing:
+routed database in the flow's timing (trial ``top_k``):
 
 - The 16 tile pin buffers one flavor faster brought the tiles' registers
   12.8 ps earlier at SS, took ``scan_out[26]`` from -12.7 to +1.3 ps of

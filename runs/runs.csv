@@ -67,3 +67,5 @@ top_clean_b_signoff,dbe_top,final (SIGNOFF FAIL: setup 5.3 ps and hold 0.2 ps op
 top_clean_c_eco,dbe_top,14_eco with clock-side swaps (flow timing),8.6,0.0,-12.1,,0,,,dbe_top_closure.rst
 tile_clean_c,dbe_tile,release run of make signoff (SIGNOFF PASS with --release),66.6,,12.8,0,0,2007.5,16014,dbe_top_signoff.rst
 top_clean_c_signoff,dbe_top,release run of make signoff (SIGNOFF PASS with --release),7.2,,2.2,0,0,2859.5,24353,dbe_top_signoff.rst
+top_clean_b_pending,dbe_top,signoff --only slack and electrical on clean_b's layout with its pending rows (SIGNOFF PARTIAL: slack open),-5.3,,-0.2,,,,,dbe_top_closure.rst
+top_k_eco,dbe_top,14_eco with clock-side swaps on a copy of clean_b's routed database (trial; flow timing),8.6,0.0,-12.1,,0,,,dbe_top_closure.rst

@@ -38,7 +38,7 @@ The table gives each target of the specification against the measured result.
 | Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top +7.2 ps | `tile_signoff_f`, `clean_c` | met |
 | Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top +2.2 ps at FF | `tile_signoff_f`, `clean_c` | met |
 | Data slew | at most 320 ps | met | `clean_c` | met |
-| Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload` | met |
+| Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_c` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
 | Stall and exposure-enable paths, flat across the hierarchy | one cycle | +18.2 ps at SS into tile 14's window gate | `make check-flat` on `clean_c` | met |
@@ -48,11 +48,11 @@ The table gives each target of the specification against the measured result.
 | SLVT share | at most 28% of cells | tile 0.2%, top 4.5% (final layouts) | floorplan check on `clean_c` | met |
 | Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `clean_c` | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
-| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check | met |
+| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check on `clean_c` | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
 | Top's own cells | about 14,000 (planned) | 8,864 synthesized, 24,353 placed with tree, repair and scan-input hold buffers | `clean_c` | planned size corrected |
 | Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.12% (VDD), 0.99% (VSS) | `tile_signoff_f`, `clean_c` | met |
-| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both runs | met |
+| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_c` | met |
 | Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | `clean_c` | met |
 | Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | `clean_c` | met |
 
