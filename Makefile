@@ -75,7 +75,7 @@ $(TILE)/stamps/final.sha: FORCE
 $(TILE)/stamps/gds.sha: FORCE
 	$(call stamp,$@,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt)
 $(TILE)/stamps/views.sha: FORCE
-	$(call stamp,$@,flow/dbe_tile/views.tcl $(TILE_SDC) $(TILE_COMMON))
+	$(call stamp,$@,flow/dbe_tile/views.tcl flow/common/timing_model.tcl constraints/dbe_top_func.sdc $(TILE_SDC) $(TILE_COMMON))
 
 # Synthesis
 # The package is hashed in the stamp. It is only an order-only prerequisite
@@ -87,7 +87,7 @@ $(TILE)/1_synth.odb: $(TILE)/1_synth.v
 	$(call openroad,flow/common/read_netlist.tcl,$(TILE)/logs/1_synth_odb.log,DESIGN=dbe_tile NETLIST=$< ODB=$@)
 
 # Floorplan to placement
-TILE_ENV = TILE_DIR=$(TILE)
+TILE_ENV = TILE_DIR=$(TILE) NUM_CORES=$(TILE_CORES)
 
 $(TILE)/2_floorplan.odb: $(TILE)/1_synth.odb $(TILE)/stamps/2_floorplan.sha
 	$(call openroad,flow/dbe_tile/floorplan.tcl,$(TILE)/logs/2_floorplan.log,$(TILE_ENV))

@@ -35,7 +35,7 @@ $(HANDOFF)/$(1)/database.sha: FORCE
 	@test -s $(2)/final.odb || { echo "$(2)/final.odb not found: build the level's final database first"; exit 1; }
 	$$(call stamp,$$@,$(2)/final.odb)
 $(HANDOFF)/$(1)/views.sha: FORCE
-	$$(call stamp,$$@,flow/handoff/views.tcl flow/common/kit.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(4))
+	$$(call stamp,$$@,flow/handoff/views.tcl flow/common/kit.tcl flow/common/timing_model.tcl constraints/dbe_top_func.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(4))
 
 $(1)_HANDOFF_ENV = LEVEL=$(1) HANDOFF_DIR=$(HANDOFF)/$(1) DATABASE=$(2)/final.odb SPEF=$(2)/final.spef $(3)
 $(1)_RECORD      = $$(HANDOFF_MANIFEST) record --folder $(HANDOFF)/$(1) --database-stamp $(HANDOFF)/$(1)/database.sha

@@ -6,6 +6,11 @@ BUILD      := build
 KIT        := $(BUILD)/kit/asap7
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 4
+# Layout sessions of each level run at a thread count of their own, since
+# placement and routing repeat exactly only at a fixed count: the signed-off
+# tile was built at 6 threads and the top at 8.
+TILE_CORES ?= 6
+TOP_CORES  ?= 8
 PYTHON_EXE ?= python3
 export FLOW_HOME NUM_CORES PYTHON_EXE
 

@@ -4,9 +4,11 @@
 # Liberty is written with one corner loaded and from an SDC without
 # set_driving_cell: write_timing_model counts the clock port's driver into
 # every arc, and with several corners loaded the fast view takes the slow
-# clock-to-output.
+# clock-to-output. Its setup checks hold for input transitions up to the
+# top's limit, which each data input carries (timing_model.tcl).
 
 source flow/common/kit.tcl
+source flow/common/timing_model.tcl
 
 set dir $::env(TILE_DIR)
 read_db $dir/final.odb
@@ -25,8 +27,8 @@ read_spef $dir/final.spef
 unset_case_analysis [get_ports scan_en]
 
 set suffix [string tolower $corner]
-write_timing_model -library_name dbe_tile_$suffix -cell_name dbe_tile \
-  $dir/views/dbe_tile_$suffix.lib
+write_bounded_model dbe_tile_$suffix dbe_tile $dir/views/dbe_tile_$suffix.lib \
+  [top_slew_limit]
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $dir/views/dbe_tile.lef

@@ -7,6 +7,7 @@
 # because write_timing_model counts the clock port's driver into every arc.
 
 source flow/common/kit.tcl
+source flow/common/timing_model.tcl
 
 set dir   $::env(TILE_DIR)
 set views $::env(VIEWS_DIR)
@@ -25,8 +26,8 @@ unset_case_analysis [get_ports scan_en]
 source flow/common/place.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name dbe_tile_$suffix -cell_name dbe_tile \
-  $views/dbe_tile_$suffix.lib
+write_bounded_model dbe_tile_$suffix dbe_tile $views/dbe_tile_$suffix.lib \
+  [top_slew_limit]
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/dbe_tile.lef

@@ -15,7 +15,7 @@ TOP_VIEWS      := $(addprefix $(TOP_TILE_VIEWS)/,dbe_tile.lef dbe_tile_ss.lib db
 TOP_RTL        := rtl/dbe_pkg.sv $(filter-out rtl/dbe_pkg.sv,$(sort $(wildcard rtl/dbe_*.sv)))
 TOP_SDC        := constraints/dbe_top_func.sdc constraints/dbe_top_ring_chain.tcl
 TOP_COMMON     := flow/common/kit.tcl flow/dbe_top/views.tcl
-TOP_ENV         = TOP_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS)
+TOP_ENV         = TOP_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-synth top-floorplan top-place top-bumps top-image top-early top-clean
 top-synth:     $(TOP)/1_synth.v
@@ -93,7 +93,7 @@ TILE_VIEWS_ENV     = $(TILE_ENV) VIEWS_DIR=$(TILE_VIEWS_PLACED)
 tile-views-placed: $(addprefix $(TILE_VIEWS_PLACED)/,dbe_tile.lef dbe_tile_ss.lib dbe_tile_tt.lib dbe_tile_ff.lib)
 
 $(TILE)/stamps/views_placed.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/placed_tile_views.tcl flow/common/place.tcl $(TILE_SDC) $(TILE_COMMON))
+	$(call stamp,$@,flow/dbe_top/placed_tile_views.tcl flow/common/timing_model.tcl constraints/dbe_top_func.sdc flow/common/place.tcl $(TILE_SDC) $(TILE_COMMON))
 
 $(TILE_VIEWS_PLACED)/dbe_tile.lef $(TILE_VIEWS_PLACED)/dbe_tile_ss.lib &: $(TILE)/7_dplace.odb $(TILE)/stamps/views_placed.sha
 	$(call openroad,flow/dbe_top/placed_tile_views.tcl,$(TILE)/logs/views_placed_ss.log,$(TILE_VIEWS_ENV) CORNER=SS)

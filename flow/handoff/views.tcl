@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/kit.tcl
+source flow/common/timing_model.tcl
 
 # The constraints are read at global scope and set names of their own, such
 # as out and port, so this script's names stay clear of theirs.
@@ -25,7 +26,8 @@ if {$level eq "dbe_top"} {
 # Written with one corner loaded and from the functional constraints without
 # set_driving_cell: write_timing_model counts the clock port's driver into
 # every arc, and with several corners loaded the fast view takes the slow
-# clock-to-output.
+# clock-to-output. Its setup checks hold for input transitions up to the
+# top's limit, which each data input carries (timing_model.tcl).
 
 set sdc $handoff_dir/work/${level}_views_func.sdc
 file mkdir $handoff_dir/work
@@ -41,7 +43,7 @@ read_spef $::env(SPEF)
 # scan_en's arcs.
 unset_case_analysis [get_ports scan_en]
 
-write_timing_model -library_name ${level}_$suffix -cell_name $level $handoff_dir/${level}_$suffix.lib
+write_bounded_model ${level}_$suffix $level $handoff_dir/${level}_$suffix.lib [top_slew_limit]
 
 if {$corner ne "SS"} {
   exit
