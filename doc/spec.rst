@@ -750,10 +750,17 @@ against the estimate that the repair had met with 30 ps to spare. The pads
 are buffers on the scan input's own branch of the net, so no functional path
 is slowed; an input takes no more buffers than keep its setup slack in the
 functional mode above 40 ps, at 40 ps a buffer, and a register's ``SI`` from
-a ``scan_in`` port above 0 at 30 ps a buffer. The tile's views give its input
-pins scalar setup and hold times, which the view takes at an ideal input
-transition, so a slow transition at a tile's ``scan_in`` pin is seen only by
-the flat timing (section 9.1).
+a ``scan_in`` port above 0 at 30 ps a buffer.
+
+The tile's views give each input pin a scalar setup and hold time. The
+setup times are taken with the data inputs at 320 ps of transition, the
+top's slew limit, and the hold times at an ideal transition, so that each
+is the bound for every transition that the top may deliver; each data input
+carries the limit as its ``max_transition``. Views taken at an ideal
+transition alone read 68 ps more setup slack into two tiles' inputs than
+the flat timing of run ``clean_c`` did, at a ``scan_in`` pin driven at 217
+ps and a ``cfg_base_space`` pin at 285 ps, where the tile's first buffer
+slowed by about that much.
 
 10. Size
 ========
