@@ -24,7 +24,10 @@ source flow/dbe_top/regions.tcl
 hold_advance_budget 889
 
 # Repair after global placement puts some buffers over the SRAM block, up to
-# 30 um from a free row, beyond the legalizer's default reach.
+# 30 um from a free row, beyond the legalizer's default reach, and so do the
+# repairs below: on the tile views with setup at the slew limit, a slew
+# buffer of the second pass stopped the default legalizer (DPL-0036, run
+# top_l). Every legalization here reaches 150 um.
 legalize -max_displacement {150 150}
 optimize_mirroring
 
@@ -39,7 +42,7 @@ repair_timing -setup -repair_tns 100
 repair_timing -recover_power 100
 repair_design
 repair_timing -setup -repair_tns 100
-legalize
+legalize -max_displacement {150 150}
 
 # Legalizing moves the repair's new cells by up to a few microns, so setup and
 # slews are repaired again where the cells now stand, for at most three rounds
@@ -50,7 +53,7 @@ repair_timing -setup -repair_tns 100
 for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 10
   repair_timing -setup -repair_tns 100 -skip_buffer_removal
-  legalize
+  legalize -max_displacement {150 150}
   estimate_parasitics -placement
   set worst [sta::worst_slack -max]
   set slews [sta::max_slew_violation_count]
