@@ -305,7 +305,7 @@ keep-out.
    ``LEVEL.lef``               -           ``write_abstract_lef``, every layer that the level
                                            uses obstructed over the die
    ``LEVEL_ss.lib``            SS          ``write_timing_model``, one corner a session,
-                                           setup at 320 ps input transition
+                                           checks tabled over input transition
    ``LEVEL_tt.lib``            TT          as above
    ``LEVEL_ff.lib``            FF          as above
    ``LEVEL.v``                 -           ``write_verilog`` of the final database
@@ -318,15 +318,16 @@ keep-out.
 The Liberty views are written from the functional constraints without
 ``set_driving_cell``, since the model would otherwise count the clock port's
 driver into every arc, and with ``scan_en`` left free, so that the chip can
-time scan shift through the macro. Each is written twice in one session:
-its setup checks come from the run with the data inputs at 320 ps of
-transition, the top's slew limit, and every other group, the hold checks
-included, from the run at an ideal transition. The model's checks are
-scalar, so each is then the bound for any transition up to the limit, which
-every data input carries as its ``max_transition``. They hold the extracted
-parasitics of the final layout. The top's Liberty rests on the tile's Liberty of the same
-corner and on the SRAM's Liberty, which the kit gives at the typical corner
-only and which the constraints derate by 10%. Its timing figures are
+time scan shift through the macro. The model writer gives scalar checks
+taken at one input transition, so each view is written five times in one
+session, with the data inputs at 0, 40, 80, 160 and 320 ps, the top's slew
+limit, and the runs are merged: every setup and hold check becomes a table
+over the constrained pin's transition, every other group is the ideal run's,
+and every data input carries the limit as its ``max_transition``. They
+hold the extracted parasitics of the final layout. The top's Liberty rests
+on the tile's Liberty of the same corner and on the SRAM's Liberty, which
+the kit gives at the typical corner only and which the constraints derate by
+10%. Its timing figures are
 therefore estimates. The kit has one set of extraction rules, so one SPEF
 serves every corner.
 

@@ -752,15 +752,21 @@ is slowed; an input takes no more buffers than keep its setup slack in the
 functional mode above 40 ps, at 40 ps a buffer, and a register's ``SI`` from
 a ``scan_in`` port above 0 at 30 ps a buffer.
 
-The tile's views give each input pin a scalar setup and hold time. The
-setup times are taken with the data inputs at 320 ps of transition, the
-top's slew limit, and the hold times at an ideal transition, so that each
-is the bound for every transition that the top may deliver; each data input
-carries the limit as its ``max_transition``. Views taken at an ideal
+The tile's views give each input pin its setup and hold times as tables
+over the pin's transition, from ideal to 320 ps, the top's slew limit, which
+each data input carries as its ``max_transition``. The model writer gives
+scalar checks taken at one transition, so the view is written five times
+(0, 40, 80, 160 and 320 ps) and the runs are merged. Views taken at an ideal
 transition alone read 68 ps more setup slack into two tiles' inputs than
 the flat timing of run ``clean_c`` did, at a ``scan_in`` pin driven at 217
 ps and a ``cfg_base_space`` pin at 285 ps, where the tile's first buffer
-slowed by about that much.
+slowed by about that much; views taken at 320 ps alone would be up to 61 ps
+pessimistic at a pin driven fast. With the tables, the two pins read 13.4
+and 11.9 ps better than flat timing, since the view takes the tile's
+internal capture clock (208.7 ps at SS) at one value that the early derate
+does not reach. The flow times every check at a tile's clock pin with 14 ps
+more setup uncertainty for that; sign-off reads the constraints as they are,
+and the flat timing check judges these paths.
 
 10. Size
 ========

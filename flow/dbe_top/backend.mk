@@ -9,7 +9,7 @@
 # The clock tree and the stages after it load SS and FF together, with the
 # tile's views of both corners.
 
-TOP_BACKEND := flow/common/corners.tcl flow/dbe_top/corner_views.tcl flow/dbe_top/advance.tcl flow/dbe_top/balance.tcl \
+TOP_BACKEND := flow/common/corners.tcl flow/dbe_top/corner_views.tcl flow/dbe_top/tile_guard.tcl flow/dbe_top/advance.tcl flow/dbe_top/balance.tcl \
                flow/dbe_top/regions.tcl
 TOP_TILE_GDS ?= $(BUILD)/dbe_tile/final.gds
 

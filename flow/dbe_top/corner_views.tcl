@@ -10,6 +10,8 @@ foreach corner {SS FF} {
 }
 
 # Constraints as the flow times them
+# With a setup guard at the tile clock pins (tile_guard.tcl).
+source flow/dbe_top/tile_guard.tcl
 # scan_en is left free, so that repair sees the shift paths for hold. Its
 # own fan-out is a shift-mode matter, which the sign-off modes time by case
 # analysis. The placement's bound on the advance to the tile pins is not
@@ -18,6 +20,7 @@ foreach corner {SS FF} {
 # arrival against the tile's budget.
 proc read_top_constraints {} {
   read_sdc constraints/dbe_top_func.sdc
+  guard_tile_setup
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   # The ring chain shifts on ring_clk in the shift mode. Here its scan_in,

@@ -9,6 +9,8 @@ set dir $::env(TOP_DIR)
 read_db $dir/7_scan.odb
 source flow/dbe_top/views.tcl
 read_sdc constraints/dbe_top_func.sdc
+source flow/dbe_top/tile_guard.tcl
+guard_tile_setup
 set_dont_use $dont_use_cells
 
 # scan_en left free

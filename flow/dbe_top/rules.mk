@@ -39,9 +39,9 @@ $(TOP)/stamps/6_pdn.sha: FORCE
 $(TOP)/stamps/7_scan.sha: FORCE
 	$(call stamp,$@,flow/dbe_top/scan.tcl flow/common/scan.tcl flow/common/cell_report.tcl $(TOP_COMMON))
 $(TOP)/stamps/8_gplace.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/gplace.tcl flow/dbe_top/advance.tcl flow/common/place.tcl $(TOP_SDC) $(TOP_COMMON))
+	$(call stamp,$@,flow/dbe_top/gplace.tcl flow/dbe_top/tile_guard.tcl flow/dbe_top/advance.tcl flow/common/place.tcl $(TOP_SDC) $(TOP_COMMON))
 $(TOP)/stamps/9_dplace.sha: FORCE
-	$(call stamp,$@,flow/dbe_top/dplace.tcl flow/dbe_top/regions.tcl flow/dbe_top/advance.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_SDC) $(TOP_COMMON))
+	$(call stamp,$@,flow/dbe_top/dplace.tcl flow/dbe_top/tile_guard.tcl flow/dbe_top/regions.tcl flow/dbe_top/advance.tcl flow/common/place.tcl flow/common/cell_report.tcl $(TOP_SDC) $(TOP_COMMON))
 
 # Synthesis, with the tile and the SRAM as black boxes
 $(TOP)/1_synth.v: $(TOP)/stamps/1_synth.sha $(TOP_VIEWS) $(KIT)/.done
