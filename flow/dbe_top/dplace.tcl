@@ -11,7 +11,7 @@ read_db $dir/8_gplace.odb
 source flow/dbe_top/views.tcl
 read_sdc constraints/dbe_top_func.sdc
 source flow/dbe_top/tile_guard.tcl
-guard_tile_setup
+guard_tile_pins
 set_dont_use $dont_use_cells
 
 # scan_en left free
