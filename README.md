@@ -109,7 +109,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make tile-signoff`, `make top-signoff` | `signoff run` on a final level |
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
-| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); about 95 minutes for the top from an empty folder and both sign-off runs at `NUM_CORES=8` (run `clean_a`), and 33 minutes more for the tile at 6 threads; outside CI; `TOP_SIGNOFF_ARGS=--record` renews the top's recorded figures |
+| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` and `--record` to the sign-off runs |
 | `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup and slew misses and needs no routing; part of `make top-gds` |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
