@@ -688,7 +688,11 @@ The balance term covers the error of bringing the register subtree's mean to
 the tiles' mean, which rests on the tile's view. The port
 registers (the west pin register, the east output stage, ``expose_q`` and
 the ring ports) are clocked within the port-skew limit of the mean arrival,
-from which every port budget counts. Clock-pin slew is at most 60 ps at TT,
+from which every port budget counts. The constraints count it from the
+register nearest that mean, picked as they are read, so the flow reads them
+only once the wires are estimated or extracted: read on ideal wires, the
+pick put the flow's port budgets 10.5 ps away from sign-off's at the output
+register behind ``m_dose_tready`` (run ``top_m``). Clock-pin slew is at most 60 ps at TT,
 as sign-off judges it. The constraints set no clock-path slew limit. An ICGx1
 gate meets 60 ps up to about 13 flop clock pins, so the leaf level below
 each gate carries its group, and a gate that drives two leaves is sized to

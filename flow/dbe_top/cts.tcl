@@ -361,7 +361,12 @@ foreach sram $srams {
 # chain at the register subtree's root, or at the tile trunk if the tiles
 # are later, then brings the two subtrees to one mean.
 
+# The constraints' port budgets count from the register nearest the mean
+# clock arrival, which is picked as they are read: the wires are estimated
+# first, or the pick is made on ideal wires (section 9.1 of the
+# specification).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_top_constraints
 estimate_parasitics -placement
 report_hierarchy_skew $dir/reports/11_cts_skew_built.rpt
@@ -384,6 +389,7 @@ foreach pass {1 2} {
 # tile's output across the die reached 650 ps), and clones no gate, since it
 # cloned the register subtree's root buffer.
 
+estimate_parasitics -placement
 read_top_constraints
 estimate_parasitics -placement
 report_corners $dir/reports/11_cts_before_repair.rpt

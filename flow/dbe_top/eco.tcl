@@ -39,9 +39,9 @@ source flow/common/place.tcl
 set block [ord::get_db_block]
 
 # Margins and guards in ps; the slew margin as a fraction of the limit. The
-# setup margin covers the flow's timing of the ports, which read 5.3 ps of
-# slack at the output register behind m_dose_tready where sign-off read
-# -5.3 ps (run clean_b).
+# setup margin was set where the flow's timing of the ports read 5.3 ps of
+# slack at the output register behind m_dose_tready and sign-off -5.3 ps
+# (run clean_b), before the cause, the order of reading, was found.
 set setup_margin 20.0
 set hold_margin  5.0
 set slew_limit   320.0
@@ -65,7 +65,13 @@ proc read_parasitics {file} {
   read_spef -corner SS $file
   read_spef -corner FF $file
 }
+# The parasitics are read before the constraints, whose port budgets count
+# from the register nearest the mean clock arrival as they are read, and
+# again after them for their port loads. Read the other way round, the pick
+# was made on ideal wires, and this stage read +4.3 ps into the output
+# register behind m_dose_tready where sign-off read -6.2 ps (run top_m).
 set ::clock_tree_built 1
+read_parasitics $spef
 read_top_constraints
 read_parasitics $spef
 report_corners $dir/reports/14_eco_before.rpt

@@ -57,6 +57,15 @@ align_subtrees groute $update
 legalize -max_displacement {150 150}
 global_route -end_incremental
 
+# The constraints are read again on the routed wires of the balanced tree,
+# so that the port budgets count from the register that is nearest the mean
+# there, as in sign-off. Read before any wire was estimated, the pick had
+# ideal wires: run top_m's ECO then read +4.3 ps into the output register
+# behind m_dose_tready, where sign-off, which picks on the extracted layout,
+# read -6.2 ps.
+estimate_parasitics -global_routing
+read_top_constraints
+
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
