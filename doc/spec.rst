@@ -741,8 +741,11 @@ location after placement, hold at most 400 flops, never mix ``clk`` and
 chains and the top 8 of its own, so ``scan_in`` and ``scan_out`` are 88 bits
 wide. Flops and clock cells are RVT, logic may use LVT and SLVT, and SLVT is
 kept to at most 28% of cells. The ECO stage on the routed top is the one
-exception for clock cells: it may take the 16 tile pin buffers up to SLVT
-and a register leaf's buffer to LVT (section 9.1).
+exception: it may take the 16 tile pin buffers up to SLVT and a register
+leaf's buffer to LVT (section 9.1), and a register whose data input stays
+under the ECO's setup margin once its data path has nothing left to swap up
+to SLVT, one flavor a step, where its input and outputs keep 15 ps of
+hold.
 
 Every scan input, a register's ``SI`` or a tile's ``scan_in`` pin, is
 padded after the tree to 50 ps of estimated hold slack at SS and FF, or 75

@@ -18,8 +18,9 @@
 #   - hold: every data-path cell of the worst path to each endpoint under
 #     the hold margin goes one flavor slower (SL to L, L to R), unless its
 #     output has less setup slack than the setup guard.
-# Sequential cells, clock gates, the tile and the SRAMs are never swapped,
-# and clock buffers only in two steps after the rounds:
+# Clock gates, the tile and the SRAMs are never swapped, registers only as
+# the capture of a setup miss that the rounds leave (below), and clock
+# buffers only in two steps after the rounds:
 #   - the 16 tile pin buffers go one flavor faster, at most twice, while the
 #     tiles' registers arrive more than 10 ps after the top's at SS, unless
 #     that costs setup or adds hold misses;
@@ -273,6 +274,56 @@ for {set round 1} {$round <= $rounds} {incr round} {
   flush $log
 }
 puts $log "$total swaps on data paths"
+
+# ----------------------------------------------------------------------------
+# Capture registers
+# ----------------------------------------------------------------------------
+# A setup miss whose data path has nothing left to swap can still close at a
+# faster capture register: at SS and the slews here, the scan flop's setup
+# time falls by 6 to 8 ps from RVT to LVT and by as much again to SLVT
+# (Liberty of the kit). Run top_m ended at -6.2 ps in sign-off at the output
+# register behind m_dose_tready, on a path of SLVT cells only. So each
+# register whose data input is still under the setup margin goes one flavor
+# faster, at most twice, where its data input and its outputs keep the hold
+# guard. On that run's routed top this step and the rounds took sign-off's
+# timing at SS from -6.2 to +1.6 ps (five registers).
+
+for {set step 1} {$step <= 2} {incr step} {
+  set ends [lmap path [find_timing_paths -path_delay max -slack_max $setup_margin \
+                         -group_path_count 1000 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }]
+  set swaps {}
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]] ||
+        [dict exists $swaps [$inst getName]]} {
+      continue
+    }
+    set master [flavor_step [[$inst getMaster] getName] faster]
+    set input_hold [get_property $pin slack_min]
+    set output_hold [output_slack $inst min]
+    if {$master ne "" && $input_hold ne "" && $input_hold > $hold_guard &&
+        $output_hold ne "" && $output_hold > $hold_guard} {
+      dict set swaps [$inst getName] $master
+    }
+  }
+  if {[dict size $swaps] == 0} {
+    puts $log "capture registers, step $step: nothing to swap"
+    break
+  }
+  dict for {name master} $swaps {
+    set inst [$block findInst $name]
+    puts $log [format "capture %-48s %s -> %s" $name [[$inst getMaster] getName] $master]
+    replace_cell $name $master
+  }
+  incr total [dict size $swaps]
+  flush $log
+}
 
 # ----------------------------------------------------------------------------
 # Clock-side swaps
