@@ -285,8 +285,9 @@ puts $log "$total swaps on data paths"
 # register behind m_dose_tready, on a path of SLVT cells only. So each
 # register whose data input is still under the setup margin goes one flavor
 # faster, at most twice, where its data input and its outputs keep the hold
-# guard. On that run's routed top this step and the rounds took sign-off's
-# timing at SS from -6.2 to +1.6 ps (five registers).
+# guard. On that run's routed top, this step (63 registers) and the rounds
+# took setup at SS, timed in one corner as sign-off times it, from -6.2 to
+# +4.9 ps, and hold at FF stayed at +2.9 ps.
 
 for {set step 1} {$step <= 2} {incr step} {
   set ends [lmap path [find_timing_paths -path_delay max -slack_max $setup_margin \
