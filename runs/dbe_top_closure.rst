@@ -478,6 +478,88 @@ SS and 42.4 ps at FF. The flat setup miss is the one open item; it is a
 scan path timed at the functional period, which the tile's views do not
 show (section 11).
 
+13. Tile views by input transition, and the port reference
+==========================================================
+
+The flat setup miss of run ``clean_c`` came from the tile's views. The model
+writer gives each input a scalar setup and hold time, taken at an ideal
+input transition, so the top charged nothing for a slow edge at a tile's
+pin. Retimed on the views, run ``clean_c``'s routed top read tile 2's
+``scan_in[4]`` at +32.3 ps and tile 14's ``cfg_base_space[1]`` at +36.7 ps,
+where flat timing read -36.1 and -31.9 ps: the pins were driven at 273 and
+285 ps. Of the 2,384 tile input pins, 1,355 were driven above 80 ps.
+
+Commit 0d4d279 took the setup checks at 320 ps, the top's slew limit. That
+was up to 61 ps pessimistic at a pin driven fast: on run ``clean_c``'s top
+the view-level slack fell to -46.6 ps at 44 pins. Trial ``top_l`` on those
+views first stopped in legal placement, where a slew buffer over the SRAM
+block lay beyond the legalizer's default reach (DPL-0036; every
+legalization of that stage now reaches 150 um), and then reached -23.7 ps
+after the tree at scan inputs of the north tiles, whose paths from the
+south edge were already SLVT ``BUFx12f`` chains. It was stopped there.
+
+Commit bf5761f writes each view five times in one session, with the data
+inputs at 0, 40, 80, 160 and 320 ps, and merges the runs, so that every
+setup and hold check is a table over the constrained pin's transition
+(``flow/common/timing_model.tcl``, with a model test). Retimed on these,
+run ``clean_c``'s top read -22.7 and -20.0 ps at the two pins. The rest of
+the gap, 13.4 and 11.9 ps, is the tile's internal capture clock (208.7 ps at
+SS), which the view takes at one value that the derates do not reach, so
+the flow times the tile clock pins with 14 ps more setup uncertainty and
+8.5 ps more hold uncertainty (``flow/dbe_top/tile_guard.tcl``). Sign-off
+reads the constraints as they are. Sign-off's ``slack`` and ``electrical``
+on run ``clean_c``'s layout with the new views gave setup -22.7 ps and hold
++2.2 ps, so it reads the tables as the flow does.
+
+Trial ``top_m`` (commit 5d41173) rebuilt the top from synthesis on these
+views in run ``clean_c``'s tile.
+
+.. table:: Top at each stage of trial ``top_m`` (flow timing, with the guards)
+
+   ============  ========  =========  ===========  ===========
+   Stage         WNS ps    TNS ps     Hold SS ps   Hold FF ps
+   ============  ========  =========  ===========  ===========
+   8_gplace      -79.5     -917.9     61.0         -
+   9_dplace      0.1       0.0        60.8         -
+   11_cts        -20.0     -255.2     5.2          1.6
+   12_groute     -16.5     -96.1      16.4         -0.3
+   13_droute     -29.3     -76.0      18.6         -9.5
+   14_eco        4.3       0.0        33.3         -4.7
+   final         -6.9      -16.4      33.3         2.9
+   ============  ========  =========  ===========  ===========
+
+Flat timing of trial ``top_m`` met hold (+2.6 ps at FF, at tile 6's scan
+input), stall slack (+14.0 ps) and skew (74.7 ps at SS, 68.2 ps at FF): the
+scan paths into the tiles no longer miss. It missed setup by 4.0 ps, at
+``m_dose_tready`` into the output register. Sign-off's ``slack``,
+``electrical`` and ``clocks`` on it gave setup -6.2 ps at that path (4
+endpoints, 13.9 ps in all), hold +2.9 ps, and ``electrical`` and ``clocks``
+met.
+
+The ECO had read that path at +4.3 ps. Its session read the constraints
+before the parasitics, and the constraints count the port budgets from the
+register nearest the mean clock arrival, picked as they are read: on ideal
+wires it picked a register 10.5 ps earlier at SS than the one that sign-off
+picks on the extracted layout. The tree's repair and global route read them
+the same way. The path's cells were all SLVT, and its last branch ran 90 um
+from a buffer at the spine to the output multiplexer at 88 ps of slew, which
+a repair that saw the miss would have buffered. Commit 17e1c5c reads the
+constraints after the wires are estimated or extracted in those three
+stages. With the parasitics present, the pick in a session with both
+corners loaded read the path 0.7 ps worse than sign-off's single-corner
+session, so the flow keeps that pick.
+
+The ECO could not close that path by Vt swaps alone, since its cells were
+SLVT already. A faster scan flop's setup time is 6 to 8 ps shorter at SS
+(the kit's Liberty), so commit 4bb6a58 adds a step after the data-path
+rounds: each register whose data input is still under the setup margin
+goes one flavor faster, at most twice, where its data input and its outputs
+keep the 15 ps hold guard (specification, section 9.3, lists the
+exception to RVT flops). On a copy of trial ``top_m``'s routed database,
+this ECO, with the constraints read after the parasitics, made 101 swaps on
+data paths and 63 on registers, and took setup at SS, timed in one corner
+as sign-off times it, from -6.2 to +4.9 ps; hold at FF stayed at +2.9 ps.
+
 13. Not done
 ============
 

@@ -69,3 +69,9 @@ tile_clean_c,dbe_tile,release run of make signoff (SIGNOFF PASS with --release),
 top_clean_c_signoff,dbe_top,release run of make signoff (SIGNOFF PASS with --release),7.2,,2.2,0,0,2859.5,24353,dbe_top_signoff.rst
 top_clean_b_pending,dbe_top,signoff --only slack and electrical on clean_b's layout with its pending rows (SIGNOFF PARTIAL: slack open),-5.3,,-0.2,,,,,dbe_top_closure.rst
 top_k_eco,dbe_top,14_eco with clock-side swaps on a copy of clean_b's routed database (trial; flow timing),8.6,0.0,-12.1,,0,,,dbe_top_closure.rst
+top_clean_c_views,dbe_top,clean_c's routed top retimed on tile views with checks tabled over input transition (signoff slack and electrical; SIGNOFF FAIL),-22.7,,2.2,,,,,dbe_top_closure.rst
+top_l_cts,dbe_top,11_cts on tile views with setup at 320 ps input transition (trial; stopped),-23.7,-196.7,18.9,,,,,dbe_top_closure.rst
+top_m_final,dbe_top,final on tabled tile views with the tile pin guards (trial; flow timing),-6.9,-16.4,2.9,0,0,,,dbe_top_closure.rst
+top_m_signoff,dbe_top,signoff slack electrical and clocks on trial top_m (SIGNOFF FAIL: setup at m_dose_tready),-6.2,,2.9,,,,,dbe_top_closure.rst
+top_m_flat,dbe_top,make check-flat on trial top_m (setup open at m_dose_tready; hold stall and skew met),-4.0,,2.6,,,,,dbe_top_closure.rst
+top_m_eco2,dbe_top,14_eco with capture-register swaps and sign-off's port reference on a copy of top_m's routed database (trial; single-corner timing),4.9,0.0,2.9,,0,,,dbe_top_closure.rst
