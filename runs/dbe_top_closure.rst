@@ -560,6 +560,33 @@ this ECO, with the constraints read after the parasitics, made 101 swaps on
 data paths and 63 on registers, and took setup at SS, timed in one corner
 as sign-off times it, from -6.2 to +4.9 ps; hold at FF stayed at +2.9 ps.
 
+Trial ``top_n`` rebuilt the top from the tree at commit 17e1c5c, with the
+ECO of commit 28fa332, in the same build.
+
+.. table:: Top at each stage of trial ``top_n`` (flow timing, with the guards)
+
+   ============  ========  =========  ===========  ===========
+   Stage         WNS ps    TNS ps     Hold SS ps   Hold FF ps
+   ============  ========  =========  ===========  ===========
+   11_cts        -20.0     -315.9     4.6          1.6
+   12_groute     -18.3     -67.8      29.3         13.2
+   13_droute     -46.6     -1387.4    24.5         0.4
+   final         2.4       0.0        33.8         5.3
+   ============  ========  =========  ===========  ===========
+
+Global route now read the paths behind ``m_dose_tready`` at -10.6 ps, as
+sign-off would, and repaired them there. The ECO made 180 swaps on data
+paths and 132 on capture registers, and ended at +4.3 ps on those paths.
+Flat timing of trial ``top_n`` met setup (+8.4 ps at SS, behind
+``m_dose_tready``), stall slack (+30.4 ps) and skew (83.1 ps at SS, 73.3 ps
+at FF), and missed hold by 3.8 ps at FF, from ``scan_in[33]`` into tile 6's
+``scan_in[3]``. The flow read that path at +5.7 ps with its 8.5 ps hold
+guard, so flat timing read it 18 ps worse than the flow's unguarded timing:
+6.8 ps from the flat check's port reference, the register nearest the mean
+over every register with the tiles' own, and the rest from the tile's
+internal clock and data, which the view takes at one value. Commit 96a359d
+raises the hold guard to 20 ps.
+
 13. Not done
 ============
 

@@ -75,3 +75,5 @@ top_m_final,dbe_top,final on tabled tile views with the tile pin guards (trial; 
 top_m_signoff,dbe_top,signoff slack electrical and clocks on trial top_m (SIGNOFF FAIL: setup at m_dose_tready),-6.2,,2.9,,,,,dbe_top_closure.rst
 top_m_flat,dbe_top,make check-flat on trial top_m (setup open at m_dose_tready; hold stall and skew met),-4.0,,2.6,,,,,dbe_top_closure.rst
 top_m_eco2,dbe_top,14_eco with capture-register swaps and sign-off's port reference on a copy of top_m's routed database (trial; single-corner timing),4.9,0.0,2.9,,0,,,dbe_top_closure.rst
+top_n_final,dbe_top,final with constraints read after the parasitics and capture-register swaps (trial; flow timing),2.4,0.0,5.3,0,0,,,dbe_top_closure.rst
+top_n_flat,dbe_top,make check-flat on trial top_n (hold open at a scan path into tile 6; setup stall and skew met),8.4,,-3.8,,,,,dbe_top_closure.rst
