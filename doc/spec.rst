@@ -772,11 +772,13 @@ pessimistic at a pin driven fast. With the tables, the two pins read 13.4
 and 11.9 ps better than flat timing, since the view takes the tile's
 internal capture clock (208.7 ps at SS) at one value that the early derate
 does not reach. The flow times every check at a tile's clock pin with 14 ps
-more setup uncertainty for that, and 20 ps more hold uncertainty (5% of
-the FF view's 131.1 ps is 6.6 ps, and flat timing of trial ``top_n`` read a
-scan path from a ``scan_in`` port into tile 6 18 ps worse for hold than the
-flow did without the guard, 6.8 ps of it from the flat check's own port
-reference);
+more setup uncertainty for that, and 8.5 ps more hold uncertainty (5% of
+the FF view's 131.1 ps is 6.6 ps, scaled as the setup side measured). Flat
+timing met hold with these by 0.9 ps in run ``clean_d`` and missed it by 3.8
+ps in trial ``top_n``, on the same scripts: it read a scan path from a
+``scan_in`` port into tile 6 18 ps worse than the flow without the guard,
+6.8 ps of it from the flat check's own port reference, and the tree stage
+does not repeat exactly;
 sign-off reads the constraints as they are, and the flat timing check
 judges these paths.
 

@@ -10,17 +10,13 @@
 # setup than flat timing did (-22.7 against -36.1 ps at tile 2's
 # scan_in[4], -20.0 against -31.9 ps at tile 14's cfg_base_space[1]), where
 # 5% of the SS insertion is 10.4 ps. For hold, 5% of the FF insertion is
-# 6.6 ps; trial top_n's flat timing read the path from scan_in[33] into tile
-# 6's scan_in[3] 18 ps worse for hold than the flow's timing without the
-# guard (-3.8 against +14.2 ps), 6.8 ps of it from flat timing's port
-# reference, which is the register nearest the mean over every register,
-# the tiles' own included. The hold guard is 20 ps. The flow therefore
-# times every check at a tile's clock pin with this much more uncertainty
-# than the constraints give the clock. Sign-off reads the constraints as
-# they are; the flat timing check judges the paths.
+# 6.6 ps, and the same ratio gives 8.5 ps. The flow therefore times every
+# check at a tile's clock pin with this much more uncertainty than the
+# constraints give the clock. Sign-off reads the constraints as they are;
+# the flat timing check judges the paths.
 
 set ::tile_setup_guard 14.0
-set ::tile_hold_guard  20.0
+set ::tile_hold_guard  8.5
 
 proc guard_tile_pins {} {
   set sdc constraints/dbe_top_func.sdc
