@@ -22,10 +22,9 @@ Nanay-DBE Density Bias Engine (the specification), and the ports, the ring
 commands and the status word in Nanay-DBE Interface. These notes give what
 the chip needs to place, supply, clock, time and test the macro.
 
-The macro is signed off: ``signoff run --release`` gives SIGNOFF PASS for
-the tile and the top (run ``clean_c``, the release run of 1.0). The figures of
-section 10 come from the top's routed layout of run ``clean_c`` (``make
-signoff``), whose open items the README lists with their figures.
+The macro's state of sign-off is given in the README. The figures of
+section 10 come from the top's routed layout of run ``clean_d``, the first
+``make signoff`` that built both levels from an empty folder in one go.
 
 2. Outline
 ==========
@@ -40,7 +39,7 @@ derives its size from the measured cell areas at 54% utilization (section
    Level           Die                          Source
    ==============  ===========================  ==========================================
    ``dbe_tile``    50.868 x 70.470 um           run ``tile_signoff_f``, final layout
-   ``dbe_top``     496.800 x 248.400 um         run ``clean_c``, final layout at 54.0%
+   ``dbe_top``     496.800 x 248.400 um         run ``clean_d``, final layout at 54.0%
    ==============  ===========================  ==========================================
 
 The tiles are placed inside the macro. The chip places ``dbe_top`` alone,
@@ -50,11 +49,11 @@ and needs the tile's views only to time or check the macro flat.
 =======
 
 Every signal pin stands on the die edge of its interface, as the following
-table shows (run ``clean_c``, whose pins equal those of run ``top_h``).
+table shows (run ``clean_d``, whose pins equal those of run ``top_h``).
 Offsets are along the edge, from the die's
 south-west corner.
 
-.. table:: Pin map of ``dbe_top`` (run ``clean_c``)
+.. table:: Pin map of ``dbe_top`` (run ``clean_d``)
 
    =======  =====  ======  ========================================================  ==================
    Edge     Layer  Pins    Ports                                                     Offset, um
@@ -248,7 +247,7 @@ Interface, section 6).
 The figures that follow from a layout are collected in the two tables
 below, each with the run whose reports give it. The hand-off views of both
 levels were written from the final databases of the tile and the top of run
-``clean_c`` by ``make handoff``, whose check passed on them. The tile of
+``clean_d`` by ``make handoff``, whose check passed on them. The tile of
 that run is identical to the one of run ``tile_signoff_f``. Clock arrivals count from the clock pin, with
 the tiles' insertion delay from their views.
 
@@ -259,11 +258,11 @@ the tiles' insertion delay from their views.
    ===================================================  ===================  ===================  ==============================
    Tile insertion delay, earliest to latest register    155.8 to 208.7 ps    86.3 to 131.1 ps     ``tile_signoff_f``, tile views
    Tile skew                                            35.0 ps                                   ``tile_signoff_f``
-   Clock arrival, branch means                          681.3 to 723.2 ps    353.2 to 361.8 ps    ``clean_c``
-   Macro skew across the hierarchy, on the tile views   68.9 ps              42.4 ps              ``clean_c``
-   Macro skew across the hierarchy, flat                82.0 ps              74.4 ps              ``clean_c``, flat timing
-   ``clk`` tree path in the macro's Liberty, min, max   574.9, 472.0 ps      342.2, 294.7 ps      ``clean_c``, hand-off
-   ``ring_clk`` tree path in the Liberty, min, max      71.9, 84.2 ps        46.1, 55.4 ps        ``clean_c``, hand-off
+   Clock arrival, branch means                          711.7 to 723.9 ps    348.9 to 359.7 ps    ``clean_d``
+   Macro skew across the hierarchy, on the tile views   61.0 ps              47.8 ps              ``clean_d``
+   Macro skew across the hierarchy, flat                80.8 ps              72.6 ps              ``clean_d``, flat timing
+   ``clk`` tree path in the macro's Liberty, min, max   418.0, 473.9 ps      248.8, 290.5 ps      ``clean_d``, hand-off
+   ``ring_clk`` tree path in the Liberty, min, max      70.9, 84.5 ps        45.0, 56.1 ps        ``clean_d``, hand-off
    ===================================================  ===================  ===================  ==============================
 
 The layout also fixes the following figures.
@@ -273,15 +272,15 @@ The layout also fixes the following figures.
    ==================================  ===================================  ==============================
    Figure                              Value                                Run
    ==================================  ===================================  ==============================
-   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``clean_c``, hand-off
-   Longest scan chain, top's own       321 flops                            ``clean_c``
-   ``VDD`` and ``VSS`` bumps           38 and 38                            ``clean_c``, bump map
+   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``clean_d``, hand-off
+   Longest scan chain, top's own       321 flops                            ``clean_d``
+   ``VDD`` and ``VSS`` bumps           38 and 38                            ``clean_d``, bump map
    ==================================  ===================================  ==============================
 
 The clock tree paths of the macro's Liberty are as ``write_timing_model``
-wrote them. At both corners its minimum exceeds its maximum, which has not
-been explained, so the flat figures above are the ones to plan the chip's
-tree with. The sign-off slack of the macro is given in the README.
+wrote them (rise). In run ``clean_d`` the minimum lies below the maximum at
+both corners; in run ``clean_c`` it exceeded it, which was not explained, so
+the flat figures above are the ones to plan the chip's tree with. The sign-off slack of the macro is given in the README.
 
 11. Views
 =========

@@ -585,14 +585,100 @@ guard, so flat timing read it 18 ps worse than the flow's unguarded timing:
 6.8 ps from the flat check's port reference, the register nearest the mean
 over every register with the tiles' own, and the rest from the tile's
 internal clock and data, which the view takes at one value. Commit 96a359d
-raises the hold guard to 20 ps.
+raised the hold guard to 20 ps, and commit 848a1b4 set it back (section 14).
 
-13. Not done
+14. make signoff in one go
+==========================
+
+Run ``clean_d`` is ``make signoff`` at commit 28fa332 in a fresh clone with
+an empty build folder, with ``NUM_CORES=8`` (the tile's layout sessions at
+6 threads and the top's at 8, as the Makefile now pins them),
+``TILE_SIGNOFF_ARGS=--release`` and ``TOP_SIGNOFF_ARGS="--release --record"``.
+Three earlier starts on commits of this section were stopped within the
+tile's stages when the flow changed.
+
+It built the tile in 34 minutes, identical to run ``clean_c``'s (DEF,
+SPEF and netlist), wrote its views with the tabled checks, and built the
+top from synthesis to GDS in 58 minutes, while the tile's sign-off gave
+SIGNOFF PASS with ``--release`` (28 checks). The top's sign-off step then
+stopped at once: the command refuses ``--record`` with ``--release``
+(SIGNOFF ERROR, "write it in a run of your own"). The own checks passed,
+but for the flat check's verdict on ``signoff/pending``, whose flat setup
+row its own pass made stale.
+
+.. table:: Top at each stage of run ``clean_d`` (flow timing, with the guards)
+
+   ============  ========  =========  ===========  ===========
+   Stage         WNS ps    TNS ps     Hold SS ps   Hold FF ps
+   ============  ========  =========  ===========  ===========
+   8_gplace      -79.5     -917.9     61.0         -
+   9_dplace      0.1       0.0        60.8         -
+   11_cts        -20.0     -148.8     4.8          1.6
+   12_groute     -19.0     -91.2      32.8         15.2
+   13_droute     -32.1     -143.8     32.1         3.7
+   final         6.3       0.0        32.1         5.0
+   ============  ========  =========  ===========  ===========
+
+The tree step padded scan inputs with 3,273 buffers and global route with
+309 more. Detailed route converged to no violation. The ECO made 93 swaps on
+data paths and 22 on capture registers. The stitched database equals trial
+``top_n``'s byte for byte, but the tree stage's result does not (TNS -148.8
+against -315.9 ps after the tree): that stage does not repeat exactly at a
+fixed thread count, which was not traced.
+
+.. table:: Own checks of run ``clean_d``
+
+   ==============================  ==============================================
+   Check                           Result
+   ==============================  ==============================================
+   Floorplan and scan targets      44 of 44
+   Reset simulation                pass
+   Scan shift, tile and top        pass
+   Flat setup                      +8.0 ps at SS (``scan_out[29]``)
+   Flat hold                       +0.9 ps at FF (scan path into tile 6)
+   Flat stall slack                +23.0 ps at SS, +390.5 ps at FF
+   Flat skew                       80.8 ps at SS, 72.6 ps at FF
+   ==============================  ==============================================
+
+Flat timing meets every bar for the first time. Commit 848a1b4 removes the
+flat setup row from ``signoff/pending``. The hold guard of 20 ps (commit
+96a359d) was started in run ``clean_e`` and stopped in its global route, so
+that ``clean_d`` could finish; the flow is back at 8.5 ps, run ``clean_d``'s,
+and equals commit 28fa332's.
+
+``make top-signoff TOP_SIGNOFF_ARGS=--record`` then ran in run ``clean_d``'s
+build (38 minutes). It gave SIGNOFF FAIL with 28 checks passed and one
+failed, ``electrical``:
+
+- Setup +19.3 ps and hold +5.0 ps over both modes and all corners, port
+  skew 29.2 ps at SS, clock-pin slew 28.0 ps at TT, DRC, routing and LVS
+  clean, IR drop 1.27% on VDD and 0.99% on VSS, 133.7 mW at TT, and the
+  figures written to ``runs/signoff.csv``.
+- Slew over the 320 ps limit at 16 pins at SS (351.5 ps), 18 at TT and 25
+  at FF (377.7 ps), all loads of one net in the line store,
+  ``u_line_store/net7393``: an SLVT ``BUFx10`` (``place7393``) drives 84
+  ``AO21`` inputs, 69.5 to 82.6 fF, that stand along the SRAM block's
+  central channel over 51 um. Global route's report, after a repair with
+  20% of margin, listed no slew over the limit; the routed wire is slower,
+  and the ECO, which swaps Vt flavors only, cannot split the net. Trial ``top_n``, on the same scripts,
+  passed ``electrical``.
+
+The row stands in ``signoff/pending`` with its figures. No run was left to
+close it: splitting the net needs a routing ECO, or a tighter slew margin
+on that net before detailed route.
+
+15. Not done
 ============
 
-``make signoff`` ran from an empty build folder only as run ``clean_a``;
-runs ``clean_b`` and ``clean_c`` continued in its build folder from the
-top's tree and from its ECO stage. The hold repair by buffers on the routed
-database is not applied (section 5); the ECO swaps Vt flavors only. The
-register subtree's latency (about 700 ps at SS) and its balancing in the
-branches are as built (specification, section 9.1).
+Run ``clean_d`` built both levels from an empty folder in one go; the top's
+sign-off ran after it in the same build, since ``make signoff`` had been
+given ``--release`` together with ``--record``, which the command refuses.
+It fails on slew at one net (section 14), so the top is not signed off at
+this commit; release 1.0 (run ``clean_c``) stays the signed-off layout. The
+tree stage of the top does not repeat exactly at a fixed thread count, so
+two builds of the same commit differ from the tree on (trial ``top_n`` and
+run ``clean_d``): flat hold came out at -3.8 and +0.9 ps, and ``electrical``
+passed in one and failed in the other. The hold repair by buffers on the
+routed database is not applied; the ECO swaps Vt flavors only. The register
+subtree's latency (about 700 ps at SS) and its balancing in the branches are
+as built (specification, section 9.1).

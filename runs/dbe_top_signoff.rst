@@ -237,11 +237,44 @@ setup and hold were removed, since a trial of the ECO on a copy of run
 Timing, power and IR rest on the tile's views and on the SRAM's
 typical-only Liberty, so the top's figures are estimates.
 
-8. Not done
+8. Run clean_d, in one go
+=========================
+
+Run ``clean_d`` is ``make signoff`` at commit 28fa332 from an empty build
+folder (``dbe_top_closure.rst``, section 14), on tile views whose checks are
+tables over the input transition. The tile's sign-off in it gave SIGNOFF
+PASS with ``--release`` (28 checks). The top's sign-off step stopped at
+once, since ``--release`` and ``--record`` were passed together, and ran
+after it in the same build with ``--record`` alone:
+
+.. table:: Sign-off of run ``clean_d``
+
+   ===========================  ==========================  ==========================
+   Figure                       ``dbe_tile``                ``dbe_top``
+   ===========================  ==========================  ==========================
+   Verdict                      SIGNOFF PASS, 28 checks     SIGNOFF FAIL, 28 passed,
+                                                            ``electrical`` failed
+   Release bars                 passed                      not run
+   Setup, worst mode, SS        +66.6 ps                    +19.3 ps
+   Hold, worst corner           +12.8 ps at FF              +5.0 ps
+   Slew                         met                         351.5 ps at SS, 377.7 ps
+                                                            at FF, on one net
+   Static IR drop, VDD          0.201%                      1.27%
+   Power, TT                    3.41 mW                     133.7 mW
+   Port skew                    12.3 ps                     29.2 ps
+   ===========================  ==========================  ==========================
+
+The slew misses are at loads of one 84-load net in the line store, along the
+SRAM block's central channel; the row stands in ``signoff/pending``. The
+record now holds run ``clean_d``'s figures. Timing, power and IR rest on the
+tile's views and on the SRAM's typical-only Liberty, so the top's figures
+are estimates.
+
+9. Not done
 ===========
 
 The hold repair by buffers on the routed database diverged in detailed route
 (``dbe_top_closure.rst``, section 5); the ECO stage swaps Vt flavors only.
 The release run continued in the build folder of run ``clean_a`` from the
-top's ECO stage; ``make signoff`` ran from an empty build folder only as
-run ``clean_a``.
+top's ECO stage. Run ``clean_d`` built both levels from an empty folder in
+one go, and its top misses slew on one net (section 8).

@@ -77,3 +77,7 @@ top_m_flat,dbe_top,make check-flat on trial top_m (setup open at m_dose_tready; 
 top_m_eco2,dbe_top,14_eco with capture-register swaps and sign-off's port reference on a copy of top_m's routed database (trial; single-corner timing),4.9,0.0,2.9,,0,,,dbe_top_closure.rst
 top_n_final,dbe_top,final with constraints read after the parasitics and capture-register swaps (trial; flow timing),2.4,0.0,5.3,0,0,,,dbe_top_closure.rst
 top_n_flat,dbe_top,make check-flat on trial top_n (hold open at a scan path into tile 6; setup stall and skew met),8.4,,-3.8,,,,,dbe_top_closure.rst
+tile_clean_d,dbe_tile,make signoff from an empty build in one go (SIGNOFF PASS with --release; identical to clean_c),66.6,,12.8,0,0,2007.5,16014,dbe_top_closure.rst
+top_clean_d_final,dbe_top,final of make signoff from an empty build in one go (flow timing with the tile pin guards),6.3,0.0,5.0,0,0,,,dbe_top_closure.rst
+top_clean_d_flat,dbe_top,make check-flat in make signoff (setup hold stall and skew met),8.0,,0.9,,,,,dbe_top_closure.rst
+top_clean_d_signoff,dbe_top,make top-signoff --record after make signoff (SIGNOFF FAIL: slew on one line-store net),19.3,,5.0,0,0,2925.2,24904,dbe_top_signoff.rst

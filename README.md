@@ -10,23 +10,26 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 
 ![Routed engine top](runs/dbe_top_final.png)
 
-**Status: signed off by `signoff` at both levels, with one own check
-open.** In a fresh clone with an empty build folder, make built the tile and
-then ran `make signoff`, which built the top from an empty folder (run
-`clean_a`, commit 45003e8); after fixes it ran twice more in that build,
-from the top's tree (run `clean_b`, commit 61558ab) and from its ECO stage
-(run `clean_c`, commit 7a63c20, the release run of 1.0). In run `clean_c`
-every step of `make signoff` passed, and `signoff run --release` gives
-SIGNOFF PASS for the tile, `dbe_tile` (28 checks), and for the top,
-`dbe_top` (30 checks, routed to GDS at 54% on the outline of the
-specification). The project's flat timing across the hierarchy meets stall
-slack, hold and skew, and misses setup by 36.1 ps on a scan path from
-`scan_in[14]` into tile 2, timed at the functional period; it stands in
-`signoff/pending` with its cause. Release 1.0 is described in
-`doc/release_1.0.rst`, and the runs in `runs/dbe_top_closure.rst` and
-`runs/dbe_top_signoff.rst`. The figures below come from run `clean_c` on
-commit 7a63c20 unless the table names another run; run `tile_signoff_f` is
-of commit 4bf90dd, and its tile equals run `clean_c`'s.
+**Status: the tile is signed off; the top misses one sign-off check
+(slew on one net), and the project's own checks pass.** In a fresh clone
+with an empty build folder, `make signoff` at commit 28fa332 (run `clean_d`)
+built the tile and the top to GDS in one go, gave SIGNOFF PASS for the tile,
+`dbe_tile`, with `signoff run --release` (28 checks), and passed every own
+check: the floorplan and scan targets, the reset and scan simulations, and
+flat timing across the hierarchy, which now meets setup, hold, stall slack
+and skew. Its top sign-off step stopped at once, since `--release` had been
+passed with `--record`, which the command refuses; `make top-signoff` with
+`--record` then ran in the same build and gave SIGNOFF FAIL for the top,
+`dbe_top`: 28 checks pass, and `electrical` fails on slew at the loads of
+one 84-load net in the line store (351.5 ps at SS against 320 ps), which
+stands in `signoff/pending` with its cause. Release 1.0 (run `clean_c`,
+commit 7a63c20, `doc/release_1.0.rst`) stays the layout that `signoff run
+--release` passed at both levels. The runs are described in
+`runs/dbe_top_closure.rst` (sections 13 and 14) and
+`runs/dbe_top_signoff.rst`. The figures below come from run `clean_d` on
+commit 28fa332 unless the table names another run; the flow files of the
+present commit equal that commit's. Run `tile_signoff_f` is of commit
+4bf90dd, and its tile equals run `clean_d`'s.
 
 ## Targets
 
@@ -35,30 +38,30 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
-| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top +7.2 ps | `tile_signoff_f`, `clean_c` | met |
-| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top +2.2 ps at FF | `tile_signoff_f`, `clean_c` | met |
-| Data slew | at most 320 ps | met | `clean_c` | met |
-| Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_c` | met |
+| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top +19.3 ps | `tile_signoff_f`, `clean_d` | met |
+| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top +5.0 ps | `tile_signoff_f`, `clean_d` | met |
+| Data slew | at most 320 ps | tile met; top 351.5 ps at SS, 377.7 ps at FF on one line-store net | `clean_d` | open |
+| Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_d` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +18.2 ps at SS into tile 14's window gate | `make check-flat` on `clean_c` | met |
-| Setup and hold, flat across the hierarchy | no negative slack | setup -36.1 ps at SS on a scan path into tile 2; hold +9.6 ps at FF | `make check-flat` on `clean_c` | setup open |
-| Clock skew across the hierarchy | at most 100 ps | 82.0 ps at SS, 74.4 ps at FF, flat | `make check-flat` on `clean_c` | met |
-| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | 32.9 ps, 29.3 ps | `clean_c` | met |
-| SLVT share | at most 28% of cells | tile 0.2%, top 4.5% (final layouts) | floorplan check on `clean_c` | met |
-| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `clean_c` | met |
+| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +23.0 ps at SS into tile 15's window gate | `make check-flat` on `clean_d` | met |
+| Setup and hold, flat across the hierarchy | no negative slack | setup +8.0 ps at SS; hold +0.9 ps at FF | `make check-flat` on `clean_d` | met |
+| Clock skew across the hierarchy | at most 100 ps | 80.8 ps at SS, 72.6 ps at FF, flat | `make check-flat` on `clean_d` | met |
+| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | 29.2 ps, 28.0 ps | `clean_d` | met |
+| SLVT share | at most 28% of cells | tile 0.2%, top 5.3% (final layouts) | floorplan check on `clean_d` | met |
+| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `clean_d` | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
-| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check on `clean_c` | met |
+| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check on `clean_d` | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
-| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 24,353 placed with tree, repair and scan-input hold buffers | `clean_c` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.208%, top 1.12% (VDD), 0.99% (VSS) | `tile_signoff_f`, `clean_c` | met |
-| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_c` | met |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | `clean_c` | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | `clean_c` | met |
+| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 24,904 placed with tree, repair and scan-input hold buffers | `clean_d` | planned size corrected |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.201%, top 1.27% (VDD), 0.99% (VSS) | `clean_d` | met |
+| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_d` | met |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | `clean_d` | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `electrical` fails on slew (SIGNOFF PASS with `--release` in run `clean_c`) | `clean_d` | open |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
-estimates. The top draws 133.2 mW at TT on the workload (run `clean_c`).
+estimates. The top draws 133.7 mW at TT on the workload (run `clean_d`).
 
 Mutants: every mutant drawn by the sign-off command is caught, at the top 30
 of 30 and 20 of 20 in control logic. An inverted SRAM clock gives the same
@@ -109,7 +112,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make tile-signoff`, `make top-signoff` | `signoff run` on a final level |
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
-| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` and `--record` to the sign-off runs |
+| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` or `--record` to the sign-off runs, one of the two a run, since the command refuses them together; about 34 minutes for the tile, 58 for the top and 38 for the top's sign-off (run `clean_d`) |
 | `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup and slew misses and needs no routing; part of `make top-gds` |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
