@@ -765,9 +765,9 @@ each data input carries as its ``max_transition``. The model writer gives
 scalar checks taken at one transition, so the view is written five times
 (0, 40, 80, 160 and 320 ps) and the runs are merged. Views taken at an ideal
 transition alone read 68 ps more setup slack into two tiles' inputs than
-the flat timing of run ``clean_c`` did, at a ``scan_in`` pin driven at 217
-ps and a ``cfg_base_space`` pin at 285 ps, where the tile's first buffer
-slowed by about that much; views taken at 320 ps alone would be up to 61 ps
+the flat timing of run ``clean_c`` did, at a ``scan_in`` pin reached at 273
+ps of slew and a ``cfg_base_space`` pin at 285 ps, where the tile's first
+buffer slowed by about that much; views taken at 320 ps alone would be up to 61 ps
 pessimistic at a pin driven fast. With the tables, the two pins read 13.4
 and 11.9 ps better than flat timing, since the view takes the tile's
 internal capture clock (208.7 ps at SS) at one value that the early derate
