@@ -689,11 +689,12 @@ the tiles' mean, which rests on the tile's view. The port
 registers (the west pin register, the east output stage, ``expose_q`` and
 the ring ports) are clocked within the port-skew limit of the mean arrival,
 from which every port budget counts. The constraints count it from the
-register nearest that mean, picked as they are read, so the flow reads them
-only once the wires are estimated or extracted: read on ideal wires, the
-pick put the flow's port budgets 10.5 ps away from sign-off's at the output
-register behind ``m_dose_tready`` (run ``top_m``). Clock-pin slew is at most 60 ps at TT,
-as sign-off judges it. The constraints set no clock-path slew limit. An ICGx1
+register nearest that mean, picked as they are read, so the flow's stages
+read them again, before their repairs, once the wires are estimated or
+extracted: read on ideal wires, the pick put the flow's port budgets 10.5
+ps away from sign-off's at the output register behind ``m_dose_tready``
+(run ``top_m``). Clock-pin slew is at most 60 ps at TT, as sign-off judges
+it. The constraints set no clock-path slew limit. An ICGx1
 gate meets 60 ps up to about 13 flop clock pins, so the leaf level below
 each gate carries its group, and a gate that drives two leaves is sized to
 ICGx4 and one that drives more to ICGx8DC. The gate's clock leads its registers by the
@@ -742,10 +743,10 @@ chains and the top 8 of its own, so ``scan_in`` and ``scan_out`` are 88 bits
 wide. Flops and clock cells are RVT, logic may use LVT and SLVT, and SLVT is
 kept to at most 28% of cells. The ECO stage on the routed top is the one
 exception: it may take the 16 tile pin buffers up to SLVT and a register
-leaf's buffer to LVT (section 9.1), and a register whose data input stays
-under the ECO's setup margin once its data path has nothing left to swap up
-to SLVT, one flavor a step, where its input and outputs keep 15 ps of
-hold.
+leaf's buffer to LVT (section 9.1), and, after the data-path rounds, a
+register whose data input is still under the ECO's setup margin up to SLVT,
+one flavor a step, where that input and the register's outputs keep 15 ps
+of hold (its other data input is not guarded).
 
 Every scan input, a register's ``SI`` or a tile's ``scan_in`` pin, is
 padded after the tree to 50 ps of estimated hold slack at SS and FF, or 75
@@ -767,8 +768,8 @@ scalar checks taken at one transition, so the view is written five times
 transition alone read 68 ps more setup slack into two tiles' inputs than
 the flat timing of run ``clean_c`` did, at a ``scan_in`` pin reached at 273
 ps of slew and a ``cfg_base_space`` pin at 285 ps, where the tile's first
-buffer slowed by about that much; views taken at 320 ps alone would be up to 61 ps
-pessimistic at a pin driven fast. With the tables, the two pins read 13.4
+buffer slowed by about that much; views taken at 320 ps alone would be up to
+61 ps pessimistic at a pin driven fast. With the tables, the two pins read 13.4
 and 11.9 ps better than flat timing, since the view takes the tile's
 internal capture clock (208.7 ps at SS) at one value that the early derate
 does not reach. The flow times every check at a tile's clock pin with 14 ps

@@ -81,3 +81,4 @@ tile_clean_d,dbe_tile,make signoff from an empty build in one go (SIGNOFF PASS w
 top_clean_d_final,dbe_top,final of make signoff from an empty build in one go (flow timing with the tile pin guards),6.3,0.0,5.0,0,0,,,dbe_top_closure.rst
 top_clean_d_flat,dbe_top,make check-flat in make signoff (setup hold stall and skew met),8.0,,0.9,,,,,dbe_top_closure.rst
 top_clean_d_signoff,dbe_top,make top-signoff --record after make signoff (SIGNOFF FAIL: slew on one line-store net),19.3,,5.0,0,0,2925.2,24904,dbe_top_signoff.rst
+top_clean_e_groute,dbe_top,12_groute of make signoff with a 20 ps tile hold guard (stopped there so that clean_d could finish),-14.8,-74.5,8.5,,,,,dbe_top_closure.rst
