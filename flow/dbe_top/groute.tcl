@@ -72,20 +72,50 @@ read_top_constraints
 # Repair can put a buffer over a tile or the keep-out, more than the
 # legalizer's default reach (about 27 um) from a free row, so legalizing
 # here may move a cell up to 150 um.
+#
+# Slew margin, in percent of the limit. On long loaded nets the extracted
+# slew exceeds the estimate on global-route wires: run clean_d's worst net
+# (u_line_store/net7393, one BUFx10 to 84 AO21 inputs along the SRAM
+# block's central channel over 96 um) read 268.5 ps at SS and 273.8 ps at FF
+# on this stage's wires, and 351.5 and 377.7 ps in sign-off and in the ECO's
+# extraction after its Vt swaps, 1.31 to 1.44 times as much, against the
+# limit of 320 ps. At 30% a net leaves this stage under 224 ps, which that
+# ratio takes to 320.
+set slew_margin 30
+set slew_limit  320.0
+
+# Pins whose estimated slew is over the margin below the limit, at either
+# corner; the limit is lowered for the count only
+proc slew_misses {file} {
+  global slew_margin slew_limit
+  set_max_transition [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] [current_design]
+  report_check_types -max_slew -violators > $file
+  set_max_transition $slew_limit [current_design]
+  set count 0
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
 
 estimate_parasitics -global_routing
 report_corners $dir/reports/12_groute_before_repair.rpt
 
-repair_design
+# Slews are repaired to 30% below the limit (slew_margin, below), before the
+# timing repair so that it times the buffered nets.
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_design.rpt
 
 # Setup is repaired with 20 ps and hold with 30 ps to spare, as after the
 # tree. The timing repair keeps every buffer, since removing one can
-# lengthen a net past its slew limit. Slews are repaired once more after it,
-# where the hold buffers now stand, with 20% to spare, since the routed top
-# broke the limit by up to 13% on nets that met it here.
+# lengthen a net past its slew limit. Slews are repaired once more after it
+# (below).
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin 20 -hold_margin 30 -repair_tns 100 -skip_buffer_removal \
   -skip_gate_cloning
@@ -104,11 +134,30 @@ pad_scan_hold groute insert_buffer 50.0 75.0 40.0 2 {
 legalize -max_displacement {150 150}
 global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_scan.rpt
 
-estimate_parasitics -global_routing
-repair_design -slew_margin 20
-global_route -start_incremental
-legalize -max_displacement {150 150}
-global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_final.rpt
+# The last slew repair, where the hold buffers now stand. Each repair's
+# buffers are routed before the next count, since the incremental route
+# moves other wires too: in run clean_d the worst net was left by the
+# repair at 20% below the limit (256 ps) and read 268.5 ps on the wires of
+# the route that followed it.
+# At most three rounds; the count after each goes into the report, and what
+# is left after the third is for the ECO and sign-off to judge.
+file mkdir $dir/scratch
+set slew_report [open $dir/reports/12_groute_slew.rpt w]
+puts $slew_report "Pins over [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] ps on global-route wires, at SS or FF"
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -global_routing
+  set misses [slew_misses $dir/scratch/12_groute_slew_$round.rpt]
+  puts $slew_report "before round $round: $misses pins"
+  flush $slew_report
+  if {$misses == 0 || $round > 3} {
+    break
+  }
+  repair_design -slew_margin $slew_margin
+  global_route -start_incremental
+  legalize -max_displacement {150 150}
+  global_route -end_incremental -congestion_report_file $dir/reports/12_congestion_final.rpt
+}
+close $slew_report
 check_placement -verbose
 
 estimate_parasitics -global_routing
