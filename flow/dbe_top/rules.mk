@@ -68,9 +68,12 @@ $(TOP)/9_dplace.odb: $(TOP)/8_gplace.odb $(TOP)/stamps/9_dplace.sha
 # Bump map
 # Sign-off reads the committed map, which must be the one that the grid
 # gives. 'make top-bumps' copies a new one in after a change of outline.
-$(TOP)/stamps/bumps.ok: $(TOP)/dbe_top.bumps.toml signoff/dbe_top.bumps.toml
-	@cmp -s $^ || { echo "signoff/dbe_top.bumps.toml is not the grid's map: run make top-bumps"; exit 1; }
-	@touch $@
+# The check runs every time; its stamp holds the map's hash and changes only
+# with the map's content, so that a new checkout's file dates rebuild
+# nothing.
+$(TOP)/stamps/bumps.ok: $(TOP)/dbe_top.bumps.toml FORCE
+	@cmp -s $< signoff/dbe_top.bumps.toml || { echo "signoff/dbe_top.bumps.toml is not the grid's map: run make top-bumps"; exit 1; }
+	$(call stamp,$@,signoff/dbe_top.bumps.toml)
 top-bumps: $(TOP)/dbe_top.bumps.toml
 	cp $< signoff/dbe_top.bumps.toml
 
