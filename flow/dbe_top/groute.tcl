@@ -76,7 +76,7 @@ read_top_constraints
 # Slew margin, in percent of the limit. On long loaded nets the extracted
 # slew exceeds the estimate on global-route wires: run clean_d's worst net
 # (u_line_store/net7393, one BUFx10 to 84 AO21 inputs along the SRAM
-# block's central channel over 96 um) read 268.5 ps at SS and 273.8 ps at FF
+# block's central channel over 97 um) read 268.5 ps at SS and 273.8 ps at FF
 # on this stage's wires, and 351.5 and 377.7 ps in sign-off and in the ECO's
 # extraction after its Vt swaps, 1.31 to 1.44 times as much, against the
 # limit of 320 ps. At 30% a net leaves this stage under 224 ps, which that

@@ -10,13 +10,18 @@
 # setup than flat timing did (-22.7 against -36.1 ps at tile 2's
 # scan_in[4], -20.0 against -31.9 ps at tile 14's cfg_base_space[1]), where
 # 5% of the SS insertion is 10.4 ps. For hold, 5% of the FF insertion is
-# 6.6 ps, and the same ratio gives 8.5 ps. The flow therefore times every
+# 6.6 ps; the internal data path's early derate and the port reference come
+# on top. On run clean_d's routed top the flow read the worst flat hold
+# path, scan_in[33] into tile 6's scan_in[3], 13.5 ps better than flat
+# timing did (+14.4 ps without the guard, against +0.9 ps), so the hold
+# guard is 14 ps; the 8.5 ps that it was (the setup ratio applied to the
+# FF insertion) left that path under 1 ps. The flow therefore times every
 # check at a tile's clock pin with this much more uncertainty than the
 # constraints give the clock. Sign-off reads the constraints as they are;
 # the flat timing check judges the paths.
 
 set ::tile_setup_guard 14.0
-set ::tile_hold_guard  8.5
+set ::tile_hold_guard  14.0
 
 proc guard_tile_pins {} {
   set sdc constraints/dbe_top_func.sdc
