@@ -11,17 +11,19 @@
 # scan_in[4], -20.0 against -31.9 ps at tile 14's cfg_base_space[1]), where
 # 5% of the SS insertion is 10.4 ps. For hold, 5% of the FF insertion is
 # 6.6 ps; the internal data path's early derate and the port reference come
-# on top. On run clean_d's routed top the flow read the worst flat hold
-# path, scan_in[33] into tile 6's scan_in[3], 13.5 ps better than flat
-# timing did (+14.4 ps without the guard, against +0.9 ps), so the hold
-# guard is 14 ps; the 8.5 ps that it was (the setup ratio applied to the
-# FF insertion) left that path under 1 ps. The flow therefore times every
+# on top. On the routed tops of two builds of the same scripts, flat timing
+# read the worst hold path, a scan_in port into tile 6's scan_in pins, 13.5
+# ps (run clean_d: +0.9 ps against the flow's +14.4 ps without the guard)
+# and 18 ps (trial top_n, 6.8 ps of it from the flat check's port
+# reference) worse than the flow did, so the hold guard is 18 ps; the 8.5
+# ps that it was (the setup ratio applied to the FF insertion) left those
+# paths at +0.9 and -3.8 ps. The flow therefore times every
 # check at a tile's clock pin with this much more uncertainty than the
 # constraints give the clock. Sign-off reads the constraints as they are;
 # the flat timing check judges the paths.
 
 set ::tile_setup_guard 14.0
-set ::tile_hold_guard  14.0
+set ::tile_hold_guard  18.0
 
 proc guard_tile_pins {} {
   set sdc constraints/dbe_top_func.sdc
