@@ -17,9 +17,15 @@ proc balance_branches {tag update {level gates} {target ""}} {
   report_checks -path_delay max -scenes SS > /dev/null
 
   # Branches: name, pins whose mean arrival counts, pins that are delayed
+  # Gates are kept by name and taken in sorted order: keyed by the timer's
+  # object handles, which hold addresses, the branches came in a different
+  # order in each session, and so did the numbered buffers and their places
+  # (two sessions of this stage on one database, at one or six threads).
   set branches {}
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set gated_registers($gate) {}
+    set name [get_full_name $gate]
+    set gate_cell($name) $gate
+    set gated_registers($name) {}
   }
   set free {}
   set leaves {}
@@ -27,7 +33,7 @@ proc balance_branches {tag update {level gates} {target ""}} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     set gate [clock_gate_of $net]
     if {$gate ne ""} {
-      lappend gated_registers([get_cells $gate]) $pin
+      lappend gated_registers([get_full_name [get_cells $gate]]) $pin
       dict lappend leaves [$net getName] $pin
     } elseif {[clock_source_net [$net getName]] eq "clk"} {
       dict lappend free [$net getName] $pin
@@ -40,9 +46,9 @@ proc balance_branches {tag update {level gates} {target ""}} {
       lappend branches [list $net $pins [list $input] 0.0]
     }
   } else {
-    foreach gate [array names gated_registers] {
-      lappend branches [list [get_full_name $gate] $gated_registers($gate) \
-        [get_pins -of_objects $gate -filter "name == CLK"] 0.0]
+    foreach name [lsort [array names gated_registers]] {
+      lappend branches [list $name $gated_registers($name) \
+        [get_pins -of_objects $gate_cell($name) -filter "name == CLK"] 0.0]
     }
     foreach sram [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {
       set pin [get_pins -of_objects $sram -filter "name == clk"]

@@ -84,8 +84,12 @@ read_top_constraints
 set slew_margin 30
 set slew_limit  320.0
 
-# Pins whose estimated slew is over the margin below the limit, at either
-# corner; the limit is lowered for the count only
+# Signal pins whose estimated slew is over the margin below the limit, at
+# either corner; the limit is lowered for the count only. Clock pins are
+# left out, since the repair does not touch clock nets: in trial top_o the
+# inputs of 11 balancing buffers read up to 278.7 ps here and kept
+# three rounds busy for nothing. They read 253.5 ps at most when extracted
+# in run clean_d. A pin that the timer cannot find counts as over.
 proc slew_misses {file} {
   global slew_margin slew_limit
   set_max_transition [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] [current_design]
@@ -94,7 +98,11 @@ proc slew_misses {file} {
   set count 0
   set stream [open $file]
   foreach line [split [read $stream] \n] {
-    if {[string match *VIOLATED* $line]} {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL" || $pin eq "" || ![sta::is_clock $pin]} {
       incr count
     }
   }
@@ -143,7 +151,7 @@ global_route -end_incremental -congestion_report_file $dir/reports/12_congestion
 # is left after the third is for the ECO and sign-off to judge.
 file mkdir $dir/scratch
 set slew_report [open $dir/reports/12_groute_slew.rpt w]
-puts $slew_report "Pins over [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] ps on global-route wires, at SS or FF"
+puts $slew_report "Signal pins over [expr {(1.0 - $slew_margin / 100.0) * $slew_limit}] ps on global-route wires, at SS or FF"
 for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
   set misses [slew_misses $dir/scratch/12_groute_slew_$round.rpt]
