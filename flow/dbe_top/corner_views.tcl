@@ -10,7 +10,8 @@ foreach corner {SS FF} {
 }
 
 # Constraints as the flow times them
-# With setup and hold guards at the tile clock pins (tile_guard.tcl).
+# With setup and hold guards at the tile clock pins and a hold guard at the
+# inputs on clk (tile_guard.tcl).
 source flow/dbe_top/tile_guard.tcl
 # scan_en is left free, so that repair sees the shift paths for hold. Its
 # own fan-out is a shift-mode matter, which the sign-off modes time by case
@@ -21,6 +22,7 @@ source flow/dbe_top/tile_guard.tcl
 proc read_top_constraints {} {
   read_sdc constraints/dbe_top_func.sdc
   guard_tile_pins
+  guard_input_ports
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   # The ring chain shifts on ring_clk in the shift mode. Here its scan_in,

@@ -1,5 +1,5 @@
 # ============================================================================
-# tile_guard.tcl : setup and hold guards at the tile clock pins, for the flow
+# tile_guard.tcl : guards at the tile clock pins and the inputs, for the flow
 # ============================================================================
 # The tile's views time a path into a tile's input against the tile's
 # internal capture clock taken at one value (208.7 ps at SS, 131.1 ps at FF
@@ -41,4 +41,30 @@ proc guard_tile_pins {} {
   }
   set_clock_uncertainty -setup [expr {$base(setup) + $::tile_setup_guard}] $pins
   set_clock_uncertainty -hold  [expr {$base(hold) + $::tile_hold_guard}] $pins
+}
+
+# Hold guard at the inputs on clk, for the flow
+# The constraints' input budgets count from the register nearest the mean
+# clock arrival (at_mean_arrival). Sign-off and the flow pick it among the
+# top's own registers and the tile pins; flat timing picks it among every
+# register, the tiles' own included, and its pick arrived 1.5 ps (run
+# clean_d), 6.5 ps (trial top_o) and 6.8 ps (trial top_n) earlier at FF.
+# In trial top_o that took the hold of scan_in[84] into a window register's
+# SI from +6.0 ps in the flow to -0.5 ps flat. The flow therefore times the
+# inputs on clk with their minimum input delay this much below the
+# constraints' 0, so that hold repair and the ECO leave room for the
+# earlier reference. Setup is left as the constraints give it.
+set ::port_hold_guard 10.0
+
+proc guard_input_ports {} {
+  foreach name {pixel_in clk_scan_in core} {
+    if {![info exists ::$name]} {
+      error "guard_input_ports: the constraints set no $name"
+    }
+  }
+  set inputs [list {*}$::pixel_in {*}[get_ports {m_dose_tready expose_en}] {*}$::clk_scan_in]
+  if {[llength $inputs] < 4} {
+    error "guard_input_ports: [llength $inputs] inputs on clk"
+  }
+  set_input_delay {*}$::core -min [expr {-$::port_hold_guard}] $inputs
 }
