@@ -667,7 +667,92 @@ The row stands in ``signoff/pending`` with its figures. No run was left to
 close it: splitting the net needs a routing ECO, or a tighter slew margin
 on that net before detailed route.
 
-15. Not done
+15. Slew margin, input guards and a repeatable tree stage
+=========================================================
+
+Run ``clean_d``'s one sign-off miss, slew at the loads of
+``u_line_store/net7393``, was traced on its saved databases. The net's 84
+``AO21`` inputs stand over 17 x 97 um (y from 75 to 172 um) along the SRAM
+block's central channel. On the global-route wires of ``12_groute.odb`` the
+worst load read 268.5 ps at SS and 273.8 ps at FF; the ECO's extraction and
+sign-off read 351.5 and 377.7 ps, 1.31 to 1.44 times as much. Over every pin
+above 150 ps after extraction (4,947 with an estimate above 150 ps) the
+ratio has a median of 1.00 and reaches 1.66. The stage's last
+``repair_design -slew_margin 20`` (256 ps) ran before its last incremental
+route; run again on the saved database, it finds exactly this net and
+splits it with one buffer. The routes that followed the repair had made the
+net slower than the repair had left it.
+
+Commit fb5c670 repairs slews in global route with 30% of margin (224 ps,
+which the worst ratio takes to 320 ps), once before the timing repair so
+that it times the buffered nets, and at the end in rounds, each round's
+buffers routed before the next count, until no signal pin is over the
+margin (at most three; counts in ``12_groute_slew.rpt``). Commit 5d7ce66
+leaves clock pins out of the count, since the repair does not touch clock
+nets: the inputs of 11 balancing buffers read up to 278.7 ps there and kept
+three rounds busy for nothing; extracted, they read 253.5 ps at most in run
+``clean_d``.
+
+Trial ``top_o`` ran commit fb5c670's global route and the stages after it
+on run ``clean_d``'s tree (``11_cts.odb``, tile guards of 8.5 ps for hold):
+
+.. table:: Trial ``top_o`` (flow timing; sign-off with ``--only``)
+
+   ==============================  ==============================================
+   Figure                          Value
+   ==============================  ==============================================
+   First slew repair               717 buffers in 365 nets, 159 cells resized
+   12_groute                       WNS -30.8 ps, TNS -142.6 ps, hold 42.7 (SS)
+                                   and 21.3 ps (FF); 15 signal pins over 224 ps
+                                   before the last repair, none after it
+   13_droute                       29.6 minutes, no violation left
+   14_eco                          from WNS -35.6 ps, TNS -652.7 ps; 122 swaps
+                                   on data paths (3 for slew), 115 capture
+                                   registers
+   final                           WNS +2.1 ps, hold +6.0 ps (FF), no slew,
+                                   capacitance or fanout violation
+   Sign-off, ``parasitics``,       all pass; setup +7.1 ps, hold +4.2 ps;
+   ``corners``, ``slack``,         ``electrical`` fails only on the stale
+   ``clocks``, ``electrical``      pending row of the slew
+   Flat timing                     setup +3.5 ps (``scan_out[16]``), stall
+                                   +32.5 ps, skew 79.9 ps (SS) and 70.4 ps
+                                   (FF); hold -0.5 ps at FF, ``scan_in[84]``
+                                   into a window register's ``SI``
+   ==============================  ==============================================
+
+Commit 758b6cc removes the slew row from ``signoff/pending``.
+
+The flat hold miss of ``top_o`` is at a port. The constraints' input
+budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``): the flow and sign-off pick it among the top's
+registers and the tile pins, flat timing among every register, the tiles'
+own included. At FF the flat pick arrived 6.5 ps earlier than the flow's in
+``top_o`` (360.7 against 367.2 ps), 6.8 ps in trial ``top_n`` and 1.5 ps in
+run ``clean_d``, and the path read +6.0 ps in the flow. Commit a05e71c
+therefore times the inputs on ``clk`` in the flow with a minimum input
+delay of -10 ps in place of 0 (``guard_input_ports`` in ``tile_guard.tcl``).
+On ``top_o``'s final database that reads the path at -4.0 ps, which the
+hold repair and the ECO then cover.
+
+The worst flat hold path of run ``clean_d`` went from ``scan_in[33]`` into
+tile 6's ``scan_in[3]``: +0.9 ps flat against +14.4 ps in the flow without
+the tile guard, 13.5 ps apart; trial ``top_n`` measured 18 ps on the same
+kind of path. Commits 1af5eb4 and bcf6ada raise the hold guard at the tile
+clock pins from 8.5 to 18 ps, the larger of the two.
+
+The tree stage did not repeat exactly (section 14). Two sessions of
+``cts.tcl`` on run ``clean_d``'s stitched database gave different results
+at six threads (TNS -171.2 and -280.3 ps) and at one (-256.0 and -276.0 ps).
+Dumps of every instance before the first legalization differed only in the
+balancing buffers: the same numbered buffer stood on another branch. The
+branches came from a Tcl array keyed by the timer's object handles, which
+hold addresses, so their order changed with each session. Commit 5d7ce66
+keys the gates by name and takes them sorted; two sessions at one thread
+then wrote byte-identical ``11_cts.odb`` files. Commit f072371 keeps the
+bump map's check as a content stamp: its touched file made a new checkout
+rebuild the top from global placement on an existing build folder.
+
+17. Not done
 ============
 
 Run ``clean_d`` built both levels from an empty folder in one go; the top's

@@ -82,3 +82,7 @@ top_clean_d_final,dbe_top,final of make signoff from an empty build in one go (f
 top_clean_d_flat,dbe_top,make check-flat in make signoff (setup hold stall and skew met),8.0,,0.9,,,,,dbe_top_closure.rst
 top_clean_d_signoff,dbe_top,make top-signoff --record after make signoff (SIGNOFF FAIL: slew on one line-store net),19.3,,5.0,0,0,2925.2,24904,dbe_top_signoff.rst
 top_clean_e_groute,dbe_top,12_groute of make signoff with a 20 ps tile hold guard (stopped there so that clean_d could finish),-14.8,-74.5,8.5,,,,,dbe_top_closure.rst
+top_o_groute,dbe_top,12_groute with slews repaired to 30% below the limit on run clean_d's tree (trial; flow timing),-30.8,-142.6,21.3,,,,,dbe_top_closure.rst
+top_o_final,dbe_top,final of trial top_o (flow timing; no slew violation),2.1,0.0,6.0,0,0,,,dbe_top_closure.rst
+top_o_signoff,dbe_top,signoff run --only parasitics corners slack clocks electrical on trial top_o (slew met; electrical failed only on the stale pending row),7.1,,4.2,,,,,dbe_top_closure.rst
+top_o_flat,dbe_top,make check-flat on trial top_o (hold open at scan_in[84] into a window register; setup stall and skew met),3.5,,-0.5,,,,,dbe_top_closure.rst
