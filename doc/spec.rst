@@ -773,15 +773,18 @@ buffer slowed by about that much; views taken at 320 ps alone would be up to
 and 11.9 ps better than flat timing, since the view takes the tile's
 internal capture clock (208.7 ps at SS) at one value that the early derate
 does not reach. The flow times every check at a tile's clock pin with 14 ps
-more setup uncertainty for that, and 8.5 ps more hold uncertainty (5% of
-the FF view's 131.1 ps is 6.6 ps, scaled as the setup side measured). Flat
-timing met hold with these by 0.9 ps in run ``clean_d`` and missed it by 3.8
-ps in trial ``top_n``, on the same scripts: it read a scan path from a
-``scan_in`` port into tile 6 18 ps worse than the flow without the guard,
-6.8 ps of it from the flat check's own port reference, and the tree stage
-does not repeat exactly;
-sign-off reads the constraints as they are, and the flat timing check
-judges these paths.
+more setup uncertainty for that, and 18 ps more hold uncertainty: flat
+timing read a scan path from a ``scan_in`` port into tile 6 13.5 ps (run
+``clean_d``) and 18 ps (trial ``top_n``) worse than the flow without a
+guard, where 8.5 ps, 5% of the FF view's 131.1 ps scaled as the setup side
+measured, had left +0.9 and -3.8 ps of flat hold. Part of that gap is the
+input budgets' reference: the constraints count them from the register
+nearest the mean clock arrival, which flat timing picks among every
+register, the tiles' own included, and which arrived 1.5 to 6.8 ps earlier
+at FF there than the one that the flow and sign-off pick. The flow
+therefore also times the inputs on ``clk`` with a minimum input delay of
+-10 ps in place of 0 (closure record, section 15). Sign-off reads the
+constraints as they are, and the flat timing check judges these paths.
 
 10. Size
 ========
