@@ -247,7 +247,7 @@ Interface, section 6).
 The figures that follow from a layout are collected in the two tables
 below, each with the run whose reports give it. The hand-off views of both
 levels were written from the final databases of the tile and the top of run
-``clean_d`` by ``make handoff``, whose check passed on them. The tile of
+``clean_f`` by ``make handoff``, whose check passed on them. The tile of
 that run is identical to the one of run ``tile_signoff_f``. Clock arrivals count from the clock pin, with
 the tiles' insertion delay from their views.
 
@@ -258,11 +258,11 @@ the tiles' insertion delay from their views.
    ===================================================  ===================  ===================  ==============================
    Tile insertion delay, earliest to latest register    155.8 to 208.7 ps    86.3 to 131.1 ps     ``tile_signoff_f``, tile views
    Tile skew                                            35.0 ps                                   ``tile_signoff_f``
-   Clock arrival, branch means                          711.7 to 723.9 ps    348.9 to 359.7 ps    ``clean_d``
-   Macro skew across the hierarchy, on the tile views   61.0 ps              47.8 ps              ``clean_d``
-   Macro skew across the hierarchy, flat                80.8 ps              72.6 ps              ``clean_d``, flat timing
-   ``clk`` tree path in the macro's Liberty, min, max   418.0, 473.9 ps      248.8, 290.5 ps      ``clean_d``, hand-off
-   ``ring_clk`` tree path in the Liberty, min, max      70.9, 84.5 ps        45.0, 56.1 ps        ``clean_d``, hand-off
+   Clock arrival, branch means                          720.6 to 749.5 ps    357.1 to 380.3 ps    ``clean_f``
+   Macro skew across the hierarchy, on the tile views   73.4 ps              58.7 ps              ``clean_f``
+   Macro skew across the hierarchy, flat                92.1 ps              73.9 ps              ``clean_f``, flat timing
+   ``clk`` tree path in the macro's Liberty, min, max   436.7, 717.4 ps      257.3, 433.5 ps      ``clean_f``, hand-off
+   ``ring_clk`` tree path in the Liberty, min, max      70.6, 83.9 ps        44.7, 55.6 ps        ``clean_f``, hand-off
    ===================================================  ===================  ===================  ==============================
 
 The layout also fixes the following figures.
@@ -273,14 +273,15 @@ The layout also fixes the following figures.
    Figure                              Value                                Run
    ==================================  ===================================  ==============================
    Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``clean_d``, hand-off
-   Longest scan chain, top's own       321 flops                            ``clean_d``
-   ``VDD`` and ``VSS`` bumps           38 and 38                            ``clean_d``, bump map
+   Longest scan chain, top's own       321 flops                            ``clean_d``, ``clean_f``
+   ``VDD`` and ``VSS`` bumps           38 and 38                            ``clean_f``, bump map
    ==================================  ===================================  ==============================
 
 The clock tree paths of the macro's Liberty are as ``write_timing_model``
-wrote them (rise). In run ``clean_d`` the minimum lies below the maximum at
-both corners; in run ``clean_c`` it exceeded it, which was not explained, so
-the flat figures above are the ones to plan the chip's tree with. The sign-off slack of the macro is given in the README.
+wrote them (rise). In runs ``clean_d`` and ``clean_f`` the minimum lies
+below the maximum at both corners, in ``clean_f`` by 280.6 ps at SS, more
+than the flat skew; in run ``clean_c`` it exceeded it. Neither was
+explained, so the flat figures above are the ones to plan the chip's tree with. The sign-off slack of the macro is given in the README.
 
 11. Views
 =========

@@ -86,3 +86,11 @@ top_o_groute,dbe_top,12_groute with slews repaired to 30% below the limit on run
 top_o_final,dbe_top,final of trial top_o (flow timing; no slew violation),2.1,0.0,6.0,0,0,,,dbe_top_closure.rst
 top_o_signoff,dbe_top,signoff run --only parasitics corners slack clocks electrical on trial top_o (slew met; electrical failed only on the stale pending row),7.1,,4.2,,,,,dbe_top_closure.rst
 top_o_flat,dbe_top,make check-flat on trial top_o (hold open at scan_in[84] into a window register; setup stall and skew met),3.5,,-0.5,,,,,dbe_top_closure.rst
+top_q_final,dbe_top,final of a05e71c's top flow on run clean_d's tile (trial; flow timing with the guards),-1.1,-1.5,-4.0,0,0,,,dbe_top_closure.rst
+top_q_record,dbe_top,signoff run --record on trial top_q (SIGNOFF PASS; layout byte-identical to run clean_f's),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst
+tile_clean_f,dbe_tile,make signoff from an empty build in one go (SIGNOFF PASS with --release; identical to clean_d),66.6,,12.8,0,0,2007.5,16014,dbe_top_closure.rst
+top_clean_f_groute,dbe_top,12_groute of make signoff at a05e71c (flow timing with the guards),-31.8,-355.2,7.7,,,,,dbe_top_closure.rst
+top_clean_f_final,dbe_top,final of make signoff at a05e71c (flow timing with the guards),-1.1,-1.5,-4.0,0,0,,,dbe_top_closure.rst
+top_clean_f_flat,dbe_top,make check-flat in make signoff (setup hold stall and skew met),5.7,,1.9,,,,,dbe_top_closure.rst
+top_clean_f_signoff,dbe_top,top sign-off with --release in make signoff (SIGNOFF FAIL: record only),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst
+top_clean_f_release,dbe_top,make top-signoff --release again in run clean_f's build after the record (SIGNOFF PASS; 30 checks),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst

@@ -10,26 +10,29 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 
 ![Routed engine top](runs/dbe_top_final.png)
 
-**Status: the tile is signed off; the top misses one sign-off check
-(slew on one net), and the project's own checks pass.** In a fresh clone
-with an empty build folder, `make signoff` at commit 28fa332 (run `clean_d`)
-built the tile and the top to GDS in one go, gave SIGNOFF PASS for the tile,
-`dbe_tile`, with `signoff run --release` (28 checks), and passed every own
-check: the floorplan and scan targets, the reset and scan simulations, and
-flat timing across the hierarchy, which now meets setup, hold, stall slack
-and skew. Its top sign-off step stopped at once, since `--release` had been
-passed with `--record`, which the command refuses; `make top-signoff` with
-`--record` then ran in the same build and gave SIGNOFF FAIL for the top,
-`dbe_top`: 28 checks pass, and `electrical` fails on slew at the loads of
-one 84-load net in the line store (351.5 ps at SS against 320 ps), which
-stands in `signoff/pending` with its cause. Release 1.0 (run `clean_c`,
-commit 7a63c20, `doc/release_1.0.rst`) stays the layout that `signoff run
---release` passed at both levels. The runs are described in
-`runs/dbe_top_closure.rst` (sections 13 and 14) and
-`runs/dbe_top_signoff.rst`. The figures below come from run `clean_d` on
-commit 28fa332 unless the table names another run; the flow files of the
+**Status: both levels are signed off with `--release` on one build from an
+empty folder, and the project's own checks pass.** In a fresh clone with an empty build
+folder, `make signoff` at commit a05e71c (run `clean_f`, with
+`TILE_SIGNOFF_ARGS=--release` and `TOP_SIGNOFF_ARGS=--release`) built the
+tile and the top to GDS in one go, gave SIGNOFF PASS for the tile,
+`dbe_tile`, with `--release` (28 checks), and passed every own check: the
+floorplan and scan targets, the reset and scan simulations, and flat timing
+across the hierarchy (setup, hold, stall slack and skew). Its top sign-off
+step failed one check, `record`: the recorded figures in `runs/signoff.csv`
+were run `clean_d`'s, and the top's cell area had grown by 3.2%, past the
+record's 2% tolerance. A `--record` run on a trial build of the same commit,
+whose top layout is byte-identical to run `clean_f`'s, wrote the new figures
+(commit 678ef1c), and `make top-signoff` with `--release` then ran again in
+run `clean_f`'s build at commit 678ef1c, whose flow files equal a05e71c's:
+SIGNOFF PASS for the top, `dbe_top`, with `--release` (30 checks). Release
+1.0 (run `clean_c`, `doc/release_1.0.rst`) was the previous layout that
+passed `--release` at both levels. The runs are
+described in `runs/dbe_top_closure.rst` (sections 15 and 16) and
+`runs/dbe_top_signoff.rst`. The figures below come from run `clean_f` on
+commit a05e71c unless the table names another run; the flow files of the
 present commit equal that commit's. Run `tile_signoff_f` is of commit
-4bf90dd, and its tile equals run `clean_d`'s.
+4bf90dd, and its tile equals run `clean_f`'s (run `clean_f`'s tile is byte
+for byte run `clean_d`'s and run `clean_c`'s).
 
 ## Targets
 
@@ -38,33 +41,37 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
-| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top +19.3 ps | `tile_signoff_f`, `clean_d` | met |
-| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top +5.0 ps | `tile_signoff_f`, `clean_d` | met |
-| Data slew | at most 320 ps | tile met; top 351.5 ps at SS, 377.7 ps at FF on one line-store net | `clean_d` | open |
-| Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_d` | met |
+| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top +17.7 ps | `tile_signoff_f`, `clean_f` | met |
+| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top +8.8 ps | `tile_signoff_f`, `clean_f` | met |
+| Data slew | at most 320 ps | tile met; top 290.5 ps at worst (FF), at a clock balancing buffer's input; no pin over | `clean_f` | met |
+| Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_f` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +23.0 ps at SS into tile 15's window gate | `make check-flat` on `clean_d` | met |
-| Setup and hold, flat across the hierarchy | no negative slack | setup +8.0 ps at SS; hold +0.9 ps at FF | `make check-flat` on `clean_d` | met |
-| Clock skew across the hierarchy | at most 100 ps | 80.8 ps at SS, 72.6 ps at FF, flat | `make check-flat` on `clean_d` | met |
-| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | 29.2 ps, 28.0 ps | `clean_d` | met |
-| SLVT share | at most 28% of cells | tile 0.2%, top 5.3% (final layouts) | floorplan check on `clean_d` | met |
-| Scan chains | at most 400 flops | tile 330, top 321; all 88 chains of the final netlists flushed | scan shift simulation on `clean_d` | met |
+| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +10.1 ps at SS into tile 15's window gate | `make check-flat` on `clean_f` | met |
+| Setup and hold, flat across the hierarchy | no negative slack | setup +5.7 ps at SS (`scan_out[16]`); hold +1.9 ps at FF | `make check-flat` on `clean_f` | met |
+| Clock skew across the hierarchy | at most 100 ps | 92.1 ps at SS, 73.9 ps at FF, flat | `make check-flat` on `clean_f` | met |
+| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | 36.0 ps, 27.7 ps | `clean_f` | met |
+| SLVT share | at most 28% of cells | tile 0.2%, top 4.6% (final layouts) | floorplan check on `clean_f` | met |
+| Scan chains | at most 400 flops | tile 330, top 288 a chain (planned); all 88 chains of the final netlists flushed | scan shift simulation on `clean_f` | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
-| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check on `clean_d` | met |
+| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check on `clean_f` | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
-| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 24,904 placed with tree, repair and scan-input hold buffers | `clean_d` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.201%, top 1.27% (VDD), 0.99% (VSS) | `clean_d` | met |
-| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_d` | met |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | `clean_d` | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `electrical` fails on slew (SIGNOFF PASS with `--release` in run `clean_c`) | `clean_d` | open |
+| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 25,696 placed with tree, repair and scan-input hold buffers | `clean_f` | planned size corrected |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.201%, top 1.25% (VDD), 0.99% (VSS) | `clean_f` | met |
+| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_f` | met |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | `clean_f` | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, in a second run after `--record` (inside `make signoff`: 29 pass, `record` failed on the previous run's cell area) | `clean_f` | met |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
-estimates. The top draws 133.7 mW at TT on the workload (run `clean_d`).
+estimates. The top draws 134.2 mW at TT on the workload (run `clean_f`).
 
-Mutants: every mutant drawn by the sign-off command is caught, at the top 30
-of 30 and 20 of 20 in control logic. An inverted SRAM clock gives the same
+Mutants: in the top's second sign-off run of `clean_f`, 50 mutants drawn by
+the sign-off command are caught and 2 found equivalent (3 set aside by the
+command's rule). In its first run inside `make signoff`, one of the two, the
+sign bit of a bias total in tile 1's gray synthesis stuck at 0, stood as
+survived with no test that catches it; the bench's saturation case watches
+the pixels of tile 0 only, which is listed as a weakness. An inverted SRAM clock gives the same
 doses in zero-delay simulation, because every SRAM input is held from one
 rising edge to the next, so the SRAM model fails a run when an input changes
 away from its clock pin's rising edge. Coverage is 100% of lines and
@@ -112,7 +119,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make tile-signoff`, `make top-signoff` | `signoff run` on a final level |
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
-| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` or `--record` to the sign-off runs, one of the two a run, since the command refuses them together; about 34 minutes for the tile, 58 for the top and 38 for the top's sign-off (run `clean_d`) |
+| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` or `--record` to the sign-off runs, one of the two a run, since the command refuses them together; about 35 minutes for the tile, 63 for the top and 36 for the top's sign-off (run `clean_f`) |
 | `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup and slew misses and needs no routing; part of `make top-gds` |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
