@@ -52,7 +52,7 @@ The table gives each target of the specification against the measured result.
 | Clock skew across the hierarchy | at most 100 ps | 92.1 ps at SS, 73.9 ps at FF, flat | `make check-flat` on `clean_f` | met |
 | Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | 36.0 ps, 27.7 ps | `clean_f` | met |
 | SLVT share | at most 28% of cells | tile 0.2%, top 4.6% (final layouts) | floorplan check on `clean_f` | met |
-| Scan chains | at most 400 flops | tile 330, top 288 a chain (planned); all 88 chains of the final netlists flushed | scan shift simulation on `clean_f` | met |
+| Scan chains | at most 400 flops | tile 330, top 321 (the top's chain report, equal to run `clean_d`'s); all 88 chains of the final netlists flushed | scan shift simulation on `clean_f` | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
 | Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check on `clean_f` | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
