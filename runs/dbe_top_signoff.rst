@@ -303,7 +303,36 @@ wrote the figures (commit 678ef1c), and the top's sign-off with
 Timing, power and IR rest on the tile's views and on the SRAM's
 typical-only Liberty, so the top's figures are estimates.
 
-10. Not done
+10. Run clean_g, in one go
+==========================
+
+Run ``clean_g`` is ``make signoff`` at commit d0b50b9 from an empty build
+folder (``dbe_top_closure.rst``, section 17), with ``--release`` for both
+levels, on the figures that ``runs/signoff.csv`` records from run
+``clean_f``'s layout. Both levels repeated run ``clean_f``'s layouts byte
+for byte in their databases and DEF, and both sign-off runs passed inside
+the one invocation:
+
+.. table:: Sign-off of run ``clean_g``
+
+   ===========================  ==========================  ==========================
+   Figure                       ``dbe_tile``                ``dbe_top``
+   ===========================  ==========================  ==========================
+   Verdict, in make signoff     SIGNOFF PASS, 28 checks,    SIGNOFF PASS, 30 checks,
+                                ``--release``               ``--release``
+   Setup, worst mode, SS        +66.6 ps                    +17.7 ps
+   Hold, worst corner           +12.8 ps at FF              +8.8 ps at FF
+   Slew                         284.5 ps at worst (FF)      290.5 ps at worst (FF)
+   Static IR drop, VDD          0.201%                      1.251%
+   Power, TT                    3.41 mW                     134.2 mW
+   Port skew, SS                12.3 ps                     36.0 ps
+   Mutants                      30 of 30, 20 of 20          30 of 30, 20 of 20
+   ===========================  ==========================  ==========================
+
+Timing, power and IR rest on the tile's views and on the SRAM's
+typical-only Liberty, so the top's figures are estimates.
+
+11. Not done
 ============
 
 The hold repair by buffers on the routed database diverged in detailed route
@@ -313,4 +342,6 @@ top's ECO stage. Run ``clean_d`` built both levels from an empty folder in
 one go, and its top misses slew on one net (section 8). Run ``clean_f``'s
 top failed only ``record`` inside ``make signoff``, and its passing verdict
 with ``--release`` comes from a second sign-off run in the same build, after
-the figures were recorded from a byte-identical layout (section 9).
+the figures were recorded from a byte-identical layout (section 9). Run
+``clean_g`` passed both levels with ``--release`` inside one ``make
+signoff`` (section 10), on those recorded figures.

@@ -94,3 +94,7 @@ top_clean_f_final,dbe_top,final of make signoff at a05e71c (flow timing with the
 top_clean_f_flat,dbe_top,make check-flat in make signoff (setup hold stall and skew met),5.7,,1.9,,,,,dbe_top_closure.rst
 top_clean_f_signoff,dbe_top,top sign-off with --release in make signoff (SIGNOFF FAIL: record only),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst
 top_clean_f_release,dbe_top,make top-signoff --release again in run clean_f's build after the record (SIGNOFF PASS; 30 checks),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst
+tile_clean_g,dbe_tile,make signoff at d0b50b9 from an empty build in one go (SIGNOFF PASS with --release; byte-identical to clean_f),66.6,,12.8,0,0,2007.5,16014,dbe_top_closure.rst
+top_clean_g_final,dbe_top,final of make signoff at d0b50b9 (flow timing with the guards; byte-identical to clean_f),-1.1,-1.5,-4.0,0,0,,,dbe_top_closure.rst
+top_clean_g_flat,dbe_top,make check-flat in make signoff at d0b50b9 (setup hold stall and skew met),5.7,,1.9,,,,,dbe_top_closure.rst
+top_clean_g_signoff,dbe_top,top sign-off with --release in make signoff at d0b50b9 (SIGNOFF PASS; 30 checks),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst

@@ -10,29 +10,29 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 
 ![Routed engine top](runs/dbe_top_final.png)
 
-**Status: both levels are signed off with `--release` on one build from an
-empty folder, and the project's own checks pass.** In a fresh clone with an empty build
-folder, `make signoff` at commit a05e71c (run `clean_f`, with
-`TILE_SIGNOFF_ARGS=--release` and `TOP_SIGNOFF_ARGS=--release`) built the
-tile and the top to GDS in one go, gave SIGNOFF PASS for the tile,
-`dbe_tile`, with `--release` (28 checks), and passed every own check: the
-floorplan and scan targets, the reset and scan simulations, and flat timing
-across the hierarchy (setup, hold, stall slack and skew). Its top sign-off
-step failed one check, `record`: the recorded figures in `runs/signoff.csv`
-were run `clean_d`'s, and the top's cell area had grown by 3.2%, past the
-record's 2% tolerance. A `--record` run on a trial build of the same commit,
-whose top layout is byte-identical to run `clean_f`'s, wrote the new figures
-(commit 678ef1c), and `make top-signoff` with `--release` then ran again in
-run `clean_f`'s build at commit 678ef1c, whose flow files equal a05e71c's:
-SIGNOFF PASS for the top, `dbe_top`, with `--release` (30 checks). Release
-1.0 (run `clean_c`, `doc/release_1.0.rst`) was the previous layout that
-passed `--release` at both levels. The runs are
-described in `runs/dbe_top_closure.rst` (sections 15 and 16) and
-`runs/dbe_top_signoff.rst`. The figures below come from run `clean_f` on
-commit a05e71c unless the table names another run; the flow files of the
-present commit equal that commit's. Run `tile_signoff_f` is of commit
-4bf90dd, and its tile equals run `clean_f`'s (run `clean_f`'s tile is byte
-for byte run `clean_d`'s and run `clean_c`'s).
+**Status: both levels are signed off with `--release` in one `make signoff`
+from an empty build folder, and the project's own checks pass.** In a fresh
+clone with an empty build folder, `make signoff` at commit d0b50b9 (run
+`clean_g`, with `NUM_CORES=8`, `TILE_SIGNOFF_ARGS=--release` and
+`TOP_SIGNOFF_ARGS=--release`) built the tile and the top to GDS in one
+invocation of 2 hours 19 minutes, gave SIGNOFF PASS with `--release` for the
+tile, `dbe_tile` (28 checks), and for the top, `dbe_top` (30 checks,
+`record` among them), and passed every own check: the floorplan and scan
+targets, the reset and scan simulations, and flat timing across the
+hierarchy (setup, hold, stall slack and skew). Run `clean_g` repeated run
+`clean_f` (`make signoff` at a05e71c, whose flow files equal d0b50b9's)
+byte for byte in both levels' databases and DEF, and its sign-off figures
+equal those that `runs/signoff.csv` records from `clean_f`'s layout. Inside
+run `clean_f`'s own `make signoff`, the top's sign-off had failed only
+`record`, on the figures of the run before it. Release 1.0 (run `clean_c`,
+`doc/release_1.0.rst`) was the previous layout that passed `--release` at
+both levels. The runs are described in `runs/dbe_top_closure.rst` (sections
+15 to 17) and `runs/dbe_top_signoff.rst` (sections 9 and 10). The figures
+below come from runs `clean_f` and `clean_g`, whose layouts are the same,
+unless the table names another run; the flow files of the present commit
+equal theirs. Run `tile_signoff_f` is of commit 4bf90dd, and its tile equals
+run `clean_g`'s (the tile is byte for byte the same in runs `clean_c`,
+`clean_d`, `clean_f` and `clean_g`).
 
 ## Targets
 
@@ -59,23 +59,44 @@ The table gives each target of the specification against the measured result.
 | Top's own cells | about 14,000 (planned) | 8,864 synthesized, 25,696 placed with tree, repair and scan-input hold buffers | `clean_f` | planned size corrected |
 | Static IR drop | at most 0.4% tile, 1.6% top | tile 0.201%, top 1.25% (VDD), 0.99% (VSS) | `clean_f` | met |
 | Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_f` | met |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | `clean_f` | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, in a second run after `--record` (inside `make signoff`: 29 pass, `record` failed on the previous run's cell area) | `clean_f` | met |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks, inside `make signoff` | `clean_g` (and `clean_f`) | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, inside `make signoff` (in run `clean_f`'s own `make signoff`: 29 pass, `record` failed on the previous run's cell area) | `clean_g` | met |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
 estimates. The top draws 134.2 mW at TT on the workload (run `clean_f`).
 
-Mutants: in the top's second sign-off run of `clean_f`, 50 mutants drawn by
-the sign-off command are caught and 2 found equivalent (3 set aside by the
-command's rule). In its first run inside `make signoff`, one of the two, the
-sign bit of a bias total in tile 1's gray synthesis stuck at 0, stood as
-survived with no test that catches it; the bench's saturation case watches
-the pixels of tile 0 only, which is listed as a weakness. An inverted SRAM clock gives the same
+Mutants: in the top's sign-off of run `clean_g`, 50 mutants drawn by the
+sign-off command are caught and 2 proved equivalent (3 set aside by the
+command's rule). In the first top sign-off of run `clean_f`, one of the two,
+the sign bit of a bias total in tile 1's gray synthesis stuck at 0, stood as
+survived with no test that catches it; every later run proved it equivalent.
+The bench's saturation case watches the pixels of tile 0 only, which is
+listed as a weakness. An inverted SRAM clock gives the same
 doses in zero-delay simulation, because every SRAM input is held from one
 rising edge to the next, so the SRAM model fails a run when an input changes
 away from its clock pin's rising edge. Coverage is 100% of lines and
 branches.
+
+## Open points
+
+Each of these is met or not judged by sign-off, and stays listed (closure
+record, section 18):
+
+- Flat margins are thin in run `clean_g`: hold +1.9 ps at FF, setup +5.7
+  ps and stall slack +10.1 ps at SS, skew 92.1 ps of 100 at SS.
+- The worst slew, 290.5 ps at FF, is at a clock balancing buffer's input in
+  the window, on a clock net that global route's slew repair leaves alone.
+- The flow's hold guard at the inputs on `clk` (`guard_input_ports` in
+  `flow/dbe_top/tile_guard.tcl`) restates the constraints' list of inputs
+  and sets a literal -10 ps; a change to the constraints' minimum input
+  delays would not reach it.
+- The bench's saturation case watches the pixels of tile 0 only.
+- The ECO stage on the routed top swaps Vt flavors only; hold repair by new
+  buffers on the routed database is not applied.
+- In the hand-off Liberty of the top, the `clk` tree path's minimum lies
+  280.6 ps below its maximum at SS, not explained (integration notes,
+  section 10).
 
 ## Outline and RTL freeze
 
@@ -119,7 +140,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make tile-signoff`, `make top-signoff` | `signoff run` on a final level |
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
-| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` or `--record` to the sign-off runs, one of the two a run, since the command refuses them together; about 35 minutes for the tile, 63 for the top and 36 for the top's sign-off (run `clean_f`) |
+| `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` or `--record` to the sign-off runs, one of the two a run, since the command refuses them together; about 30 minutes for the tile, 56 for the top and 39 for the top's sign-off, 2 hours 19 minutes in all (run `clean_g`) |
 | `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup and slew misses and needs no routing; part of `make top-gds` |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
