@@ -52,19 +52,36 @@ proc guard_tile_pins {} {
 # In trial top_o that took the hold of scan_in[84] into a window register's
 # SI from +6.0 ps in the flow to -0.5 ps flat. The flow therefore times the
 # inputs on clk with their minimum input delay this much below the
-# constraints' 0, so that hold repair and the ECO leave room for the
+# constraints' own, so that hold repair and the ECO leave room for the
 # earlier reference. Setup is left as the constraints give it.
 set ::port_hold_guard 10.0
 
+# The inputs and their minimum delays come from the constraints' own
+# set_input_delay lines on clk (those that count from $core), evaluated
+# after read_sdc, so a change to either there reaches the guard.
 proc guard_input_ports {} {
-  foreach name {pixel_in clk_scan_in core} {
-    if {![info exists ::$name]} {
-      error "guard_input_ports: the constraints set no $name"
+  set sdc constraints/dbe_top_func.sdc
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {![info exists ::core]} {
+    error "guard_input_ports: the constraints set no core"
+  }
+  set pattern {^\s*set_input_delay\s+\{\*\}\$core\s+-min\s+(\S+)\s+(.+?)\s*$}
+  set count 0
+  foreach {line value target} [regexp -all -inline -line $pattern $text] {
+    if {![string is double -strict $value]} {
+      error "guard_input_ports: '$line' has a minimum delay that is not a number"
     }
+    set ports [uplevel #0 [list subst $target]]
+    if {[llength $ports] == 0} {
+      error "guard_input_ports: '$line' names no port"
+    }
+    set_input_delay {*}$::core -min [expr {$value - $::port_hold_guard}] $ports
+    incr count [llength $ports]
   }
-  set inputs [list {*}$::pixel_in {*}[get_ports {m_dose_tready expose_en}] {*}$::clk_scan_in]
-  if {[llength $inputs] < 4} {
-    error "guard_input_ports: [llength $inputs] inputs on clk"
+  if {$count == 0} {
+    error "guard_input_ports: $sdc sets no minimum input delay on clk"
   }
-  set_input_delay {*}$::core -min [expr {-$::port_hold_guard}] $inputs
+  puts "guard_input_ports: $count inputs on clk timed $::port_hold_guard ps below their minimum input delay"
 }
