@@ -207,8 +207,8 @@ module dbe_top_tb;
 
   // Saturation boundaries
   bit         saturation_watch;
-  bit [7:0]   saturation_seen [2][4][2];
-  bit         truncation_seen [2][4][2];
+  bit [7:0]   saturation_seen [2][4][SEG_PX];
+  bit         truncation_seen [2][4][SEG_PX];
 
   // Model vectors
   bit         model_check;
@@ -258,13 +258,13 @@ module dbe_top_tb;
           why = {why, $sformatf(", configuration landing at edge %0d", reference.config_land)};
         return 0;
       end
-      if (commit && saturation_watch && k < 2)
+      if (commit && saturation_watch)
         watch_saturation(scan, k);
     end
     return 1;
   endfunction
 
-  // Sums at the saturation boundaries seen by the two pixels of tile 0, by
+  // Sums at the saturation boundaries seen by each pixel of a segment, by
   // pixel value, enable pair ({orth_enable, diag_enable}) and pixel: bits 0
   // to 5 for sums of -1, 0, 1, 30, 31 and 32, bit 6 for a bias total of -33
   // or less and bit 7 for one of 32 or more. The tables and configuration
@@ -1120,12 +1120,16 @@ module dbe_top_tb;
   // Saturation boundaries of the gray synthesis
   // --------------------------------------------------------------------------
 
-  // Six lines of short runs from a fixed generator, under fixed tables and
-  // both base levels at 25, give the two pixels of tile 0, for each value
-  // and enable pair, sums of -1 to 1 and 30 to 32, bias totals beyond -32
-  // and +31, and a sum next to 0 from a negative diagonal sum that the
-  // weighting truncates. Random traffic with random bases seldom gives
-  // such sums, and a fault in a saturation compare can hide without them.
+  // Swaths of six lines of short runs from fixed generators, under fixed
+  // tables and both base levels at 25, give every pixel of a segment, and so
+  // both pixels of each of the 16 tiles, for each value and enable pair,
+  // sums of -1 to 1 and 30 to 32, bias totals beyond -32 and +31, and a sum
+  // next to 0 from a negative diagonal sum that the weighting truncates.
+  // One swath reached all of them at tile 0's pixels only; four reach them
+  // at all 32. Random traffic with random bases seldom gives such sums, and
+  // a fault in a saturation compare can hide without them.
+  localparam int SATURATION_SWATHS = 4;
+
   task automatic run_saturation_case();
     line_t   lines [$];
     config_t value;
@@ -1139,7 +1143,6 @@ module dbe_top_tb;
           reference.set_entry(t, w, g, bias);
         end
 
-    fixed_lines(6, 5, 4, lines);
     saturation_watch = 1;
     for (int enables = 1; enables < 4; enables++) begin
       value.base_line   = 25;
@@ -1148,19 +1151,22 @@ module dbe_top_tb;
       value.diag_enable = enables[0];
       ring_write(cmd_config(value));
       reference.set_config(value);
-      queue_swath(lines, 20);
-      wait_done(4000);
+      for (int s = 0; s < SATURATION_SWATHS; s++) begin
+        fixed_lines(6, 5, 4 + s, lines);
+        queue_swath(lines, 20);
+        wait_done(4000);
+      end
     end
     saturation_watch = 0;
 
     for (int v = 0; v < 2; v++)
       for (int enables = 1; enables < 4; enables++)
-        for (int k = 0; k < 2; k++) begin
+        for (int k = 0; k < SEG_PX; k++) begin
           if (saturation_seen[v][enables][k] != 8'hFF || (enables != 2 && !truncation_seen[v][enables][k]))
             fail($sformatf("bench: saturation case left out value %0d enables %02b pixel %0d: boundaries %b, truncation %b",
                            v, 2'(enables), k, saturation_seen[v][enables][k], truncation_seen[v][enables][k]));
         end
-    note("gray synthesis at every saturation boundary, both values, each enable pair, both pixels of a tile");
+    note("gray synthesis at every saturation boundary, both values, each enable pair, every pixel of all 16 tiles");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2027,6 +2033,10 @@ module dbe_top_tb;
     // the table loading takes about 60 us more and the watchdog is widened.
     if ($value$plusargs("ring_period_ns=%f", ring_period))
       cycle_limit += longint'($ceil(7000.0 * ring_period / clk_period));
+    // The bins run's saturation case gives four swaths to each enable pair,
+    // which ends its run at about 38,000 cycles, so its watchdog is widened.
+    if (test == "bins")
+      cycle_limit += 20000;
     clocks_on = 1'b1;
     $display("RUN %s, clk %0.3f ns", test, clk_period);
 
