@@ -782,8 +782,10 @@ input budgets' reference: the constraints count them from the register
 nearest the mean clock arrival, which flat timing picks among every
 register, the tiles' own included, and which arrived 1.5 to 6.8 ps earlier
 at FF there than the one that the flow and sign-off pick. The flow
-therefore also times the inputs on ``clk`` with a minimum input delay of
--10 ps in place of 0 (closure record, section 15). Sign-off reads the
+therefore also times the inputs on ``clk`` with a minimum input delay 10
+ps below the constraints' own, -10 ps in place of 0, taking the inputs and
+their values from the constraints' lines (closure record, sections 15 and
+18). Sign-off reads the
 constraints as they are, and the flat timing check judges these paths.
 
 10. Size

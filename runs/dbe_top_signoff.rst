@@ -332,7 +332,20 @@ the one invocation:
 Timing, power and IR rest on the tile's views and on the SRAM's
 typical-only Liberty, so the top's figures are estimates.
 
-11. Not done
+11. Run clean_h, at the final commit
+====================================
+
+Run ``clean_h`` is ``make signoff`` at commit a29ae5b from an empty build
+folder (``dbe_top_closure.rst``, section 18), with ``--release`` for both
+levels. That commit adds to run ``clean_g``'s the input guard taken from the
+constraints and the saturation case at every tile. Both levels repeated run
+``clean_g``'s layouts byte for byte, and both sign-off runs gave SIGNOFF
+PASS inside the one invocation: the tile with 28 checks, the top with 30,
+``record`` among them. Every figure of the table in section 10 stands for
+run ``clean_h`` too; the mutant checks, now with the wider saturation case,
+caught 30 of 30 and 20 of 20 at both levels.
+
+12. Not done
 ============
 
 The hold repair by buffers on the routed database diverged in detailed route
@@ -344,4 +357,5 @@ top failed only ``record`` inside ``make signoff``, and its passing verdict
 with ``--release`` comes from a second sign-off run in the same build, after
 the figures were recorded from a byte-identical layout (section 9). Run
 ``clean_g`` passed both levels with ``--release`` inside one ``make
-signoff`` (section 10), on those recorded figures.
+signoff`` (section 10), on those recorded figures, and run ``clean_h`` did
+so again at commit a29ae5b (section 11).
