@@ -71,13 +71,17 @@ endef
 # ORFS synthesis: level, output folder, extra make arguments
 # The platform sets DONT_USE_CELLS itself, so the list is given on the
 # command line. DFFHQx4 has no scan twin and is kept out of the netlist.
+# ORFS makes its netlist and constraints in one rule with two targets, not
+# grouped, so a parallel make starts two Yosys runs on the same files, as
+# the interleaved log of a make check under -j 4 showed. Its make runs
+# serially, -j 1.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 define orfs_synth
 	@mkdir -p $(2)/logs $(2)/reports
 	rm -rf $(2)/orfs
 	@echo "ORFS synthesis of $(1) > $(2)/logs/1_synth.log"
-	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	@$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2)/orfs \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(3) \
 	  synth > $(2)/logs/1_synth.log 2>&1 || { tail -30 $(2)/logs/1_synth.log; exit 1; }
