@@ -25,11 +25,19 @@
 set ::tile_setup_guard 14.0
 set ::tile_hold_guard  18.0
 
-proc guard_tile_pins {} {
-  set sdc constraints/dbe_top_func.sdc
-  set channel [open $sdc]
+# The functional constraints, whose lines both guards take their values from
+set ::guard_sdc constraints/dbe_top_func.sdc
+
+proc guard_sdc_text {} {
+  set channel [open $::guard_sdc]
   set text [read $channel]
   close $channel
+  return $text
+}
+
+proc guard_tile_pins {} {
+  set sdc $::guard_sdc
+  set text [guard_sdc_text]
   foreach check {setup hold} {
     if {![regexp -line "^set_clock_uncertainty -$check +(\[0-9.\]+) +\\\[get_clocks \\\{clk " $text -> base($check)]} {
       error "guard_tile_pins: $sdc gives clk no $check uncertainty"
@@ -58,16 +66,24 @@ set ::port_hold_guard 10.0
 
 # The inputs and their minimum delays come from the constraints' own
 # set_input_delay lines on clk (those that count from $core), evaluated
-# after read_sdc, so a change to either there reaches the guard.
+# after read_sdc, so a change to either there reaches the guard. Every
+# set_input_delay line with -min must be such a line or one on ring_clk
+# (counting from $ring); a line written any other way stops the flow rather
+# than leave its inputs unguarded.
 proc guard_input_ports {} {
-  set sdc constraints/dbe_top_func.sdc
-  set channel [open $sdc]
-  set text [read $channel]
-  close $channel
+  set sdc $::guard_sdc
+  set text [guard_sdc_text]
   if {![info exists ::core]} {
     error "guard_input_ports: the constraints set no core"
   }
   set pattern {^\s*set_input_delay\s+\{\*\}\$core\s+-min\s+(\S+)\s+(.+?)\s*$}
+  set ring_pattern {^\s*set_input_delay\s+\{\*\}\$ring\s+-min\s}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_input_delay\M.*\s-min\M} $line]
+        && ![regexp $pattern $line] && ![regexp $ring_pattern $line]} {
+      error "guard_input_ports: '[string trim $line]' in $sdc sets a minimum input delay that the guard does not read"
+    }
+  }
   set count 0
   foreach {line value target} [regexp -all -inline -line $pattern $text] {
     if {![string is double -strict $value]} {
