@@ -1134,6 +1134,9 @@ module dbe_top_tb;
     line_t   lines [$];
     config_t value;
 
+    // Its twelve swaths take the bins run to about 38,000 cycles, close to
+    // the watchdog's 40,000, so the case widens the watchdog for itself.
+    cycle_limit += 20000;
     for (int t = 0; t < TABLES; t++)
       for (int w = 0; w < BINS; w++)
         for (int g = 0; g < BINS; g++) begin
@@ -2033,10 +2036,6 @@ module dbe_top_tb;
     // the table loading takes about 60 us more and the watchdog is widened.
     if ($value$plusargs("ring_period_ns=%f", ring_period))
       cycle_limit += longint'($ceil(7000.0 * ring_period / clk_period));
-    // The bins run's saturation case gives four swaths to each enable pair,
-    // which ends its run at about 38,000 cycles, so its watchdog is widened.
-    if (test == "bins")
-      cycle_limit += 20000;
     clocks_on = 1'b1;
     $display("RUN %s, clk %0.3f ns", test, clk_period);
 
