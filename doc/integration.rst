@@ -278,10 +278,22 @@ The layout also fixes the following figures.
    ==================================  ===================================  ==============================
 
 The clock tree paths of the macro's Liberty are as ``write_timing_model``
-wrote them (rise). In runs ``clean_d`` and ``clean_f`` the minimum lies
-below the maximum at both corners, in ``clean_f`` by 280.6 ps at SS, more
-than the flat skew; in run ``clean_c`` it exceeded it. Neither was
-explained, so the flat figures above are the ones to plan the chip's tree with. The sign-off slack of the macro is given in the README.
+wrote them (rise). They are network latencies without the constraints'
+timing derate and without the tiles' own insertion delay: the minimum is
+the earliest arrival at a tile's clock pin, the maximum the latest arrival
+at one of the top's own registers. An STA session on run ``clean_g``'s
+final top (byte-identical to run ``clean_f``'s) with the hand-off's
+constraints read, through ``report_clock_latency
+-include_internal_latency`` and the pins' arrivals, the earliest tile clock
+pin (tile 15's) at 414.9 ps early and the latest top register at 753.2 ps
+late at SS; divided by the derates of 0.95 and 1.05 these are the
+Liberty's 436.7 and 717.4 ps. At FF, 244.5 ps / 0.95 and 455.2 ps / 1.05
+give its 257.3 and 433.5 ps. The 280.6 ps between minimum and maximum at
+SS is therefore not a skew: the tree reaches the tile pins early by about
+the tile's insertion delay (155.8 to 208.7 ps at SS), and the top's
+registers spread behind them. Since the Liberty leaves out the tiles'
+insertion and the derate, the flat figures above are the ones to plan the
+chip's tree with. The sign-off slack of the macro is given in the README.
 
 11. Views
 =========

@@ -345,7 +345,23 @@ PASS inside the one invocation: the tile with 28 checks, the top with 30,
 run ``clean_h`` too; the mutant checks, now with the wider saturation case,
 caught 30 of 30 and 20 of 20 at both levels.
 
-12. Not done
+12. Run clean_i, at the final commit
+====================================
+
+Run ``clean_i`` is ``make signoff`` at commit ef7536e from an empty build
+folder (``dbe_top_closure.rst``, section 19), with ``--release`` for both
+levels. That commit adds to run ``clean_h``'s a serial synthesis make, a
+stricter input guard and the watchdog widened by the saturation case
+itself. Both levels repeated run ``clean_h``'s layouts byte for byte, and
+both sign-off runs gave SIGNOFF PASS inside the one invocation: the tile
+with 28 checks, the top with 30, ``record`` among them. Every figure of the
+table in section 10 stands for run ``clean_i`` too, but for the top's
+mutants: 29 of 30 caught and 20 of 20, since the proof of the one mutant
+that no test can catch (a bit of a bias total that its compare does not
+read) was cut off by the command's CPU limit, where runs ``clean_g`` and
+``clean_h`` proved it equivalent (``dbe_top_closure.rst``, section 19).
+
+13. Not done
 ============
 
 The hold repair by buffers on the routed database diverged in detailed route
@@ -357,5 +373,6 @@ top failed only ``record`` inside ``make signoff``, and its passing verdict
 with ``--release`` comes from a second sign-off run in the same build, after
 the figures were recorded from a byte-identical layout (section 9). Run
 ``clean_g`` passed both levels with ``--release`` inside one ``make
-signoff`` (section 10), on those recorded figures, and run ``clean_h`` did
-so again at commit a29ae5b (section 11).
+signoff`` (section 10), on those recorded figures, and runs ``clean_h`` and
+``clean_i`` did so again at commits a29ae5b and ef7536e (sections 11 and
+12).

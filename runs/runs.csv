@@ -102,3 +102,7 @@ tile_clean_h,dbe_tile,make signoff at a29ae5b from an empty build in one go (SIG
 top_clean_h_final,dbe_top,final of make signoff at a29ae5b (input guard from the constraints; byte-identical to clean_g),-1.1,-1.5,-4.0,0,0,,,dbe_top_closure.rst
 top_clean_h_flat,dbe_top,make check-flat in make signoff at a29ae5b (setup hold stall and skew met),5.7,,1.9,,,,,dbe_top_closure.rst
 top_clean_h_signoff,dbe_top,top sign-off with --release in make signoff at a29ae5b (SIGNOFF PASS; 30 checks),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst
+tile_clean_i,dbe_tile,make signoff at ef7536e from an empty build in one go (SIGNOFF PASS with --release; byte-identical to clean_h),66.6,,12.8,0,0,2007.5,16014,dbe_top_closure.rst
+top_clean_i_final,dbe_top,final of make signoff at ef7536e (serial synthesis make; strict input guard; byte-identical to clean_h),-1.1,-1.5,-4.0,0,0,,,dbe_top_closure.rst
+top_clean_i_flat,dbe_top,make check-flat in make signoff at ef7536e (setup hold stall and skew met),5.7,,1.9,,,,,dbe_top_closure.rst
+top_clean_i_signoff,dbe_top,top sign-off with --release in make signoff at ef7536e (SIGNOFF PASS; 30 checks; mutants 29 of 30),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst

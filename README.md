@@ -12,28 +12,28 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 
 **Status: both levels are signed off with `--release` in one `make signoff`
 from an empty build folder, and the project's own checks pass.** In a fresh
-clone with an empty build folder, `make signoff` at commit a29ae5b (run
-`clean_h`, with `NUM_CORES=8`, `TILE_SIGNOFF_ARGS=--release` and
+clone with an empty build folder, `make signoff` at commit ef7536e (run
+`clean_i`, with `NUM_CORES=8`, `TILE_SIGNOFF_ARGS=--release` and
 `TOP_SIGNOFF_ARGS=--release`) built the tile and the top to GDS in one
 invocation, gave SIGNOFF PASS with `--release` for the tile, `dbe_tile` (28
 checks), and for the top, `dbe_top` (30 checks, `record` among them), and
 passed every own check: the floorplan and scan targets, the reset and scan
 simulations, and flat timing across the hierarchy (setup, hold, stall slack
 and skew). The flow, constraints, RTL and bench of the present commit equal
-a29ae5b's; later commits change only records and documents. Run `clean_h`
-repeated runs `clean_g` (d0b50b9) and `clean_f` (a05e71c) byte for byte in
-both levels' databases and DEF, and its sign-off figures equal those that
-`runs/signoff.csv` records from `clean_f`'s layout. Inside run `clean_f`'s
-own `make signoff`, the top's sign-off had failed only `record`, on the
-figures of the run before it. Release 1.0 (run `clean_c`,
-`doc/release_1.0.rst`) was the previous layout that passed `--release` at
-both levels. The runs are described in `runs/dbe_top_closure.rst` (sections
-15 to 18) and `runs/dbe_top_signoff.rst` (sections 9 to 11). The figures
-below come from runs `clean_f`, `clean_g` and `clean_h`, whose layouts are
-the same, unless the table names another run. Run `tile_signoff_f` is of
-commit 4bf90dd, and its tile equals run `clean_h`'s (the tile is byte for
-byte the same in runs `clean_c`, `clean_d`, `clean_f`, `clean_g` and
-`clean_h`).
+ef7536e's; later commits change only records and documents. Run `clean_i`
+repeated runs `clean_h` (a29ae5b), `clean_g` (d0b50b9) and `clean_f`
+(a05e71c) byte for byte in both levels' databases and DEF, and its sign-off
+figures equal those that `runs/signoff.csv` records from `clean_f`'s
+layout. Inside run `clean_f`'s own `make signoff`, the top's sign-off had
+failed only `record`, on the figures of the run before it. Release 1.0 (run
+`clean_c`, `doc/release_1.0.rst`) was the previous layout that passed
+`--release` at both levels. The runs are described in
+`runs/dbe_top_closure.rst` (sections 15 to 19) and
+`runs/dbe_top_signoff.rst` (sections 9 to 12). The figures below come from
+runs `clean_f` to `clean_i`, whose layouts are the same, unless the table
+names another run. Run `tile_signoff_f` is of commit 4bf90dd, and its tile
+equals run `clean_i`'s (the tile is byte for byte the same in runs
+`clean_c`, `clean_d` and `clean_f` to `clean_i`).
 
 ## Targets
 
@@ -60,8 +60,8 @@ The table gives each target of the specification against the measured result.
 | Top's own cells | about 14,000 (planned) | 8,864 synthesized, 25,696 placed with tree, repair and scan-input hold buffers | `clean_f` | planned size corrected |
 | Static IR drop | at most 0.4% tile, 1.6% top | tile 0.201%, top 1.25% (VDD), 0.99% (VSS) | `clean_f` | met |
 | Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_f` | met |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks, inside `make signoff` | `clean_h` (and `clean_g`, `clean_f`) | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, inside `make signoff` (in run `clean_f`'s own `make signoff`: 29 pass, `record` failed on the previous run's cell area) | `clean_h` (and `clean_g`) | met |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks, inside `make signoff` | `clean_i` (and `clean_h`, `clean_g`, `clean_f`) | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, inside `make signoff` (in run `clean_f`'s own `make signoff`: 29 pass, `record` failed on the previous run's cell area) | `clean_i` (and `clean_h`, `clean_g`) | met |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
@@ -69,9 +69,13 @@ estimates. The top draws 134.2 mW at TT on the workload (run `clean_f`).
 
 Mutants: in the top's sign-off of run `clean_h`, 50 mutants drawn by the
 sign-off command are caught and 2 proved equivalent (3 set aside by the
-command's rule). In the first top sign-off of run `clean_f`, one of the two,
-the sign bit of a bias total in tile 1's gray synthesis stuck at 0, stood as
-survived with no test that catches it; every later run proved it equivalent.
+command's rule). One of the two holds bit 1 of a bias total at 0 where tile
+1's gray synthesis compares it with 32; the compare reads only bits 5 to 7,
+so no test can catch it. Its proof finished in runs `clean_g` and `clean_h`.
+The first top sign-off of run `clean_f` and run `clean_i` counted it as
+survived (29 of 30 caught; the check passes at 96.7% against at least 85%);
+in run `clean_i` its proof log is empty, as a proof cut off by the command's
+CPU limit of 20 s leaves it.
 The bench's saturation case reaches every saturation boundary at both pixels
 of all 16 tiles (it watched tile 0's only before run `clean_h`). An inverted SRAM clock gives the same
 doses in zero-delay simulation, because every SRAM input is held from one
@@ -82,17 +86,18 @@ branches.
 ## Open points
 
 Each of these is met or not judged by sign-off, and stays listed (closure
-record, section 19):
+record, section 20):
 
-- Flat margins are thin in run `clean_h`: hold +1.9 ps at FF, setup +5.7
+- Flat margins are thin in run `clean_i`: hold +1.9 ps at FF, setup +5.7
   ps and stall slack +10.1 ps at SS, skew 92.1 ps of 100 at SS.
 - The worst slew, 290.5 ps at FF, is at a clock balancing buffer's input in
-  the window, on a clock net that global route's slew repair leaves alone.
+  the window, on a clock net that global route's slew repair leaves alone:
+  one BUFx16f drives 14 balancing buffers, nine of them about 149 um of
+  wire away, and the wire's RC makes the slew (closure record, section 20).
+- Whether the gray-synthesis mutant above counts as equivalent or survived
+  rests on its proof finishing within the sign-off command's CPU limit.
 - The ECO stage on the routed top swaps Vt flavors only; hold repair by new
   buffers on the routed database is not applied.
-- In the hand-off Liberty of the top, the `clk` tree path's minimum lies
-  280.6 ps below its maximum at SS, not explained (integration notes,
-  section 10).
 
 ## Outline and RTL freeze
 
