@@ -44,7 +44,7 @@ module dbe_tile
   // Chains are stitched after synthesis.
   assign scan_out = '0;
 
-  // Edge 4
+  // Edge 5
   dbe_tile_input window (
     .clk         (clk),
     .advance     (ctl_advance),
@@ -82,7 +82,7 @@ module dbe_tile
     .entries   (entries)
   );
 
-  // Edges 5 to 8, pixels 2k and 2k+1 at slice columns 7 and 8
+  // Edges 6 to 9, pixels 2k and 2k+1 at slice columns 7 and 8
   for (genvar p = 0; p < 2; p++) begin : pixel
     dbe_tile_pixel #(
       .COLUMN (REACH + p)
@@ -101,7 +101,7 @@ module dbe_tile
     );
   end
 
-  // Edge 9
+  // Edge 10
   dbe_clock_gate dose_gate (
     .clk         (clk),
     .enable      (ctl_advance),

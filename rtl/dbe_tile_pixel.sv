@@ -20,22 +20,22 @@ module dbe_tile_pixel
   output logic [DOSE_BITS-1:0]                                  dose
 );
 
-  // Edge 5
+  // Edge 6
   logic                                scan_value;
   logic [RAYS-1:0][RUN_BITS-1:0]       run;
   logic [RAYS-1:0][RUN_BITS-1:0]       gap;
 
-  // Edge 6
+  // Edge 7
   logic                                bin_value;
   logic [AXES-1:0][BIN_INDEX_BITS-1:0] width_bin;
   logic [RAYS-1:0][BIN_INDEX_BITS-1:0] gap_bin;
   logic [RAYS-1:0]                     edge_found;
 
-  // Edge 7
+  // Edge 8
   logic                                lookup_value;
   logic [RAYS-1:0][BIAS_BITS-1:0]      bias;
 
-  // Edge 8
+  // Edge 9
   logic                                sum_value;
   logic signed [SUM_BITS-1:0]          orth_sum;
   logic signed [SUM_BITS-1:0]          diag_term;

@@ -25,9 +25,28 @@ proc read_top_constraints {} {
   guard_input_ports
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-  # The ring chain shifts on ring_clk in the shift mode. Here its scan_in,
-  # which the constraints place on clk, would be a crossing into ring_clk.
-  set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
+}
+
+# Setup and hold of the ring chain's scan input at each corner
+# The constraints find the chain's ports on the stitched design
+# (ring_scan_in) and time them on ring_clk. Its path into the first
+# register's SI is reported with the stages' hold figures; a path that is not
+# timed stops the flow.
+proc report_ring_scan {file} {
+  if {![info exists ::ring_scan_in] || [llength $::ring_scan_in] != 1} {
+    error "report_ring_scan: the constraints find no single ring chain scan input"
+  }
+  set out [open $file w]
+  close $out
+  foreach scene {SS FF} {
+    foreach delay {max min} {
+      if {[llength [find_timing_paths -from $::ring_scan_in -path_delay $delay -scenes $scene]] == 0} {
+        error "report_ring_scan: no $delay path from [get_full_name $::ring_scan_in] at $scene"
+      }
+      report_checks -from $::ring_scan_in -path_delay $delay -scenes $scene -digits 1 \
+        -fields {slew cap fanout} -format full_clock_expanded >> $file
+    }
+  }
 }
 
 # Clock latency and skew at each corner, the tiles' insertion included

@@ -395,6 +395,7 @@ estimate_parasitics -placement
 report_corners $dir/reports/11_cts_before_repair.rpt
 report_clocks $dir/reports/11_cts_clock_before_repair.rpt
 report_hierarchy_skew $dir/reports/11_cts_skew_before_repair.rpt
+report_ring_scan $dir/reports/11_cts_ring_scan_before_repair.rpt
 
 repair_design
 repair_timing -setup -hold -setup_margin 20 -hold_margin 30 -repair_tns 100 -skip_buffer_removal \
@@ -428,6 +429,7 @@ estimate_parasitics -placement
 report_corners $dir/reports/11_cts_corners.rpt
 report_clocks $dir/reports/11_cts_clock.rpt
 report_hierarchy_skew $dir/reports/11_cts_skew.rpt
+report_ring_scan $dir/reports/11_cts_ring_scan.rpt
 report_placed $dir/reports/11_cts.rpt
 report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1 \
   -fields {slew cap fanout} -format full_clock_expanded >> $dir/reports/11_cts.rpt

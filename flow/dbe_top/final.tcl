@@ -45,6 +45,7 @@ read_parasitics $dir/final.spef
 report_corners $dir/reports/final_corners.rpt
 report_clocks $dir/reports/final_clock.rpt
 report_hierarchy_skew $dir/reports/final_skew.rpt
+report_ring_scan $dir/reports/final_ring_scan.rpt
 
 set report $dir/reports/final.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
