@@ -150,6 +150,10 @@ the figure that the chip sees. The macro's insertion delay and skew at each
 corner are given in section 10. Setup uncertainty is 27 ps and hold
 uncertainty 8 ps for both clocks, and timing includes 5% on-chip variation.
 
+Either clock may be stopped and restarted without glitches while the other
+runs. A ring transfer that is open meanwhile completes after the restart, and
+updates are refused until then.
+
 7. Port timing
 ==============
 

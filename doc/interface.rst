@@ -145,7 +145,8 @@ or one later after metastability).
 
 These counts hold while four ``clk`` periods and the 889 ps crossing bound fit
 in one ``ring_clk`` period. One command per 30 ``ring_clk`` cycles (24 shifts,
-the update and margin) is therefore never refused.
+the update and margin) is therefore never refused, unless a core reset meets
+the transfer.
 
 3.4 Status word
 ---------------
@@ -251,7 +252,9 @@ swath before its framing error.
        in every run
    * - Core reset during an open transfer
      - The core drops its acknowledge. The held word is applied once more
-       after the reset, which changes nothing.
+       after the reset, which changes nothing. The transfer may close earlier
+       or later than the counts of section 3.3 give, so whether an update in
+       that time is refused is free. An accepted update is always applied.
      - ``core_reset``
    * - Ring reset during an open transfer
      - ``req`` falls. The transfer stays open, and updates are refused, until

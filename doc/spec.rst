@@ -233,7 +233,8 @@ core reset it is between swaths.
 Between swaths, a beat without ``tuser[0]`` is accepted and discarded, with no
 other effect. A beat with ``tuser[0]`` starts a swath. It is held in the input
 register until the segment counter is at 0, and is then taken as segment 0 of
-the swath's first line. While it is held, ``s_pix_tready`` is low.
+the swath's first line. While it is held, the pin register and its skid take
+the next two beats, and ``s_pix_tready`` is then low.
 
 5.3 Flush and output
 --------------------
@@ -274,7 +275,8 @@ only when s is 127. A swath start beat must carry neither ``tlast`` nor
   progress and any dose still owed to an earlier swath is delivered.
 
 The error is seen while the misframed beat is in the input register, before
-it could be taken.
+it could be taken. While ``expose_en`` is low the error waits with the beat,
+as a discard does.
 
 A misframed beat that carries ``tuser[0]``, and neither ``tlast`` nor
 ``tuser[1]``, starts the next swath under the rule of section 5.2. Any other
@@ -382,7 +384,7 @@ The configuration register and the four bias tables are written over the
 configuration ring (interface document). Neither is cleared by a reset, and
 both must be written before exposure starts. A table write is applied by a
 registered broadcast that reaches all 16 tiles at the same edge. A lookup uses
-the table contents at the edge at which its bias is registered (edge 7), so a
+the table contents at the edge at which its bias is registered (edge 8), so a
 write that lands at that edge is seen by later lookups only. The tiles
 register the configuration once more at their inputs, so a change of the
 configuration register takes effect for every pixel whose dose register loads
