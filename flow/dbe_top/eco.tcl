@@ -1,10 +1,12 @@
 # ============================================================================
-# eco.tcl : threshold-voltage ECO on the routed top
+# eco.tcl : threshold-voltage and buffer-size ECO on the routed top
 # ============================================================================
 # The last setup and slew misses of the routed top are mended by swapping
 # cells between the kit's Vt flavors. A cell's R, L and SL masters share
-# their outline and pins, so the routed wires stay as they are and the stage
-# needs no routing. Hold is not repaired here: buffers would need routing,
+# their outline and pins, so the routed wires stay as they are. A slew miss
+# whose driving buffer is SL already gets a larger buffer in place, and only
+# that buffer's two nets are routed again (the last step below). Hold is not
+# repaired here: new buffers would need routing,
 # and an incremental detailed route of this top did not converge in its two
 # trials (section 5 of the closure record). Hold is kept with margin before
 # routing instead.
@@ -464,10 +466,170 @@ dict for {name net} $drivers {
   }
 }
 puts $log "$total swaps"
+
+# ----------------------------------------------------------------------------
+# Slew misses that the flavors leave
+# ----------------------------------------------------------------------------
+# A pin still over the slew margin whose driving buffer is SL already can
+# gain only from a stronger buffer. Run clean_j's routed top had one such pin:
+# place8094/A at 321.8 ps at SS, at the end of 186 um of wire (48.9 fF) from
+# a BUFx3 in SL, where global route's repair had left it under 224 ps. The
+# driver takes the smallest larger buffer of its flavor whose slew at every
+# pin of its net comes under size_margin below the limit, timed on the
+# present parasitics; the wider margin leaves room for the new route of the
+# net, which may come out longer. The buffer keeps its row and its right edge,
+# or else its left edge, where the wider outline stays clear of every other
+# cell and inside the row. Its two nets then lose their wires and are routed
+# again by detailed_route on the guides that global route left; every other
+# wire stays.
+set size_margin 0.15
+set buffer_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+
+# Worst slew over the load pins of a database net, in ps
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [timer_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [expr {[get_property $pin $property] * 1.0}]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Whether a box in a row overlaps any other cell, or leaves the row
+proc row_free {block inst x_min x_max y_min} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y_min} {
+      if {$x_min < [$box xMin] || $x_max > [$box xMax]} {
+        return 0
+      }
+      break
+    }
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_min + [[$inst getMaster] getHeight] && [$box yMax] > $y_min} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set_max_transition [expr {(1.0 - $slew_margin) * $slew_limit}] [current_design]
+report_check_types -max_slew -violators > $slew_file
+set_max_transition $slew_limit [current_design]
+set stream [open $slew_file]
+set lines [split [read $stream] \n]
+close $stream
+set resized {}
+foreach line $lines {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    error "eco: unparsed line of the slew report: $line"
+  }
+  set slash [string last / $name]
+  set inst [db_inst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: slew report names $name, which is no pin of a cell"
+  }
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [lsearch -exact $resized [$driver getName]] >= 0 || ![swappable $driver]} {
+    continue
+  }
+  set old [[$driver getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $old -> size vt] || [flavor_step $old faster] ne ""} {
+    continue
+  }
+  set box [$driver getBBox]
+  set target [expr {(1.0 - $size_margin) * $slew_limit}]
+  set chosen ""
+  foreach larger [lrange $buffer_order [expr {[lsearch -exact $buffer_order $size] + 1}] end] {
+    set master [[ord::get_db] findMaster ${larger}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set width [$master getWidth]
+    set place ""
+    foreach x [list [expr {[$box xMax] - $width}] [$box xMin]] {
+      if {[row_free $block $driver $x [expr {$x + $width}] [$box yMin]]} {
+        set place $x
+        break
+      }
+    }
+    if {$place eq ""} {
+      continue
+    }
+    replace_cell [$driver getName] [$master getName]
+    set slew [net_load_slew $net]
+    set hold [output_slack $driver min]
+    if {$slew <= $target && $hold ne "" && $hold > $hold_guard} {
+      set chosen [list [$master getName] $place $slew]
+      break
+    }
+    replace_cell [$driver getName] $old
+  }
+  if {$chosen eq ""} {
+    puts $log "size   [$driver getName]: no larger buffer fits and meets [format %.1f $target] ps"
+    continue
+  }
+  lassign $chosen master place slew
+  $driver setLocation $place [$box yMin]
+  puts $log [format "size   %-48s %s -> %s at x %.3f um, slew at its loads %.1f ps" [$driver getName] $old $master \
+    [expr {$place / double([$block getDbUnitsPerMicron])}] $slew]
+  lappend resized [$driver getName]
+  incr total
+}
 close $log
 
-# The swaps change no wire, so the router's work stands. The database is
-# checked for any unrouted net all the same.
+if {[llength $resized] > 0} {
+  check_placement -verbose
+  set rerouted {}
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $rerouted $net] < 0} {
+        if {[llength [$net getGuides]] == 0} {
+          error "eco: net [$net getName] has no route guides to route it again"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        lappend rerouted $net
+      }
+    }
+  }
+  puts "eco: [llength $resized] buffers resized, [llength $rerouted] nets routed again"
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route \
+    -output_drc $dir/reports/14_eco_droute_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+}
+
+# The database is checked for any unrouted net.
 if {![design_is_routed]} {
   error "the top has unrouted nets after the ECO"
 }
