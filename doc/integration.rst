@@ -251,7 +251,7 @@ Interface, section 6).
 The figures that follow from a layout are collected in the two tables
 below, each with the run whose reports give it. The hand-off views of both
 levels were written from the final databases of the tile and the top of run
-``clean_f`` by ``make handoff``, whose check passed on them. The tile of
+``clean_k`` by ``make handoff``, whose check passed on them. The tile of
 that run is identical to the one of run ``tile_signoff_f``. Clock arrivals count from the clock pin, with
 the tiles' insertion delay from their views.
 
@@ -262,11 +262,11 @@ the tiles' insertion delay from their views.
    ===================================================  ===================  ===================  ==============================
    Tile insertion delay, earliest to latest register    155.8 to 208.7 ps    86.3 to 131.1 ps     ``tile_signoff_f``, tile views
    Tile skew                                            35.0 ps                                   ``tile_signoff_f``
-   Clock arrival, branch means                          720.6 to 749.5 ps    357.1 to 380.3 ps    ``clean_f``
-   Macro skew across the hierarchy, on the tile views   73.4 ps              58.7 ps              ``clean_f``
-   Macro skew across the hierarchy, flat                92.1 ps              73.9 ps              ``clean_f``, flat timing
-   ``clk`` tree path in the macro's Liberty, min, max   436.7, 717.4 ps      257.3, 433.5 ps      ``clean_f``, hand-off
-   ``ring_clk`` tree path in the Liberty, min, max      70.6, 83.9 ps        44.7, 55.6 ps        ``clean_f``, hand-off
+   Clock arrival, branch means                          737.3 to 747.5 ps    360.4 to 378.1 ps    ``clean_k``
+   Macro skew across the hierarchy, on the tile views   76.0 ps              55.4 ps              ``clean_k``
+   Macro skew across the hierarchy, flat                93.8 ps              78.6 ps              ``clean_k``, flat timing
+   ``clk`` tree path in the macro's Liberty, min, max   435.5, 717.6 ps      256.2, 303.3 ps      ``clean_k``, hand-off
+   ``ring_clk`` tree path in the Liberty, min, max      72.5, 86.1 ps        46.4, 57.3 ps        ``clean_k``, hand-off
    ===================================================  ===================  ===================  ==============================
 
 The layout also fixes the following figures.
@@ -276,7 +276,7 @@ The layout also fixes the following figures.
    ==================================  ===================================  ==============================
    Figure                              Value                                Run
    ==================================  ===================================  ==============================
-   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``clean_d``, hand-off
+   Ring chain's port pair              ``scan_in[83]``, ``scan_out[83]``    ``clean_d``, ``clean_k``, hand-off
    Longest scan chain, top's own       321 flops                            ``clean_d``, ``clean_f``
    ``VDD`` and ``VSS`` bumps           38 and 38                            ``clean_f``, bump map
    ==================================  ===================================  ==============================
@@ -292,7 +292,11 @@ constraints read, through ``report_clock_latency
 pin (tile 15's) at 414.9 ps early and the latest top register at 753.2 ps
 late at SS; divided by the derates of 0.95 and 1.05 these are the
 Liberty's 436.7 and 717.4 ps. At FF, 244.5 ps / 0.95 and 455.2 ps / 1.05
-give its 257.3 and 433.5 ps. The 280.6 ps between minimum and maximum at
+give its 257.3 and 433.5 ps. On run ``clean_k``'s layout the SS figures
+are about the same, but the maximum at FF is 303.3 ps, while an STA session
+with the hand-off constraints at FF puts the latest of the top's registers
+at 464.1 ps on the late derate (468.0 ps on the earlier layout); that
+maximum was not traced, and the flat figures above stand. The 280.6 ps between minimum and maximum at
 SS is therefore not a skew: the tree reaches the tile pins early by about
 the tile's insertion delay (155.8 to 208.7 ps at SS), and the top's
 registers spread behind them. Since the Liberty leaves out the tiles'

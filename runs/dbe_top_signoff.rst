@@ -361,18 +361,52 @@ that no test can catch (a bit of a bias total that its compare does not
 read) was cut off by the command's CPU limit, where runs ``clean_g`` and
 ``clean_h`` proved it equivalent (``dbe_top_closure.rst``, section 19).
 
-13. Not done
+13. Runs clean_j and clean_k
+============================
+
+Run ``clean_j`` is ``make signoff`` at commit 031114b from an empty build
+folder (``dbe_top_closure.rst``, section 20), with ``--release`` for both
+levels. That commit lets the flow time the ring chain's scan-input path,
+so the top differs from run ``clean_i``'s from the tree stage on; the tile
+is the same. The tile gave SIGNOFF PASS (28 checks); the top failed
+``electrical`` alone, with ``place8094/A`` at 321.8 ps against 320 at SS.
+Run ``clean_k`` is ``make signoff`` at commit f0357b7, whose ECO stage
+sizes that pin's driver, in the same build folder: the top was built
+again from its ECO stage, and both levels gave SIGNOFF PASS with
+``--release`` inside the one invocation.
+
+.. table:: Sign-off of run ``clean_k``
+
+   ===========================  ==========================  ==========================
+   Figure                       ``dbe_tile``                ``dbe_top``
+   ===========================  ==========================  ==========================
+   Verdict, in make signoff     SIGNOFF PASS, 28 checks,    SIGNOFF PASS, 30 checks,
+                                ``--release``               ``--release``
+   Setup, worst mode, SS        +66.6 ps                    +16.0 ps
+   Hold, worst corner           +12.8 ps at FF              +1.4 ps at FF
+   Slew                         284.5 ps at worst (FF)      295.9 ps at worst (SS)
+   Static IR drop, VDD          0.201%                      1.344%
+   Power, TT                    3.41 mW                     134.2 mW
+   Port skew, SS                12.3 ps                     37.7 ps
+   Mutants                      30 of 30, 20 of 20          30 of 30, 20 of 20
+   ===========================  ==========================  ==========================
+
+Timing, power and IR rest on the tile's views and on the SRAM's
+typical-only Liberty, so the top's figures are estimates.
+
+14. Not done
 ============
 
 The hold repair by buffers on the routed database diverged in detailed route
-(``dbe_top_closure.rst``, section 5); the ECO stage swaps Vt flavors only.
-The release run continued in the build folder of run ``clean_a`` from the
-top's ECO stage. Run ``clean_d`` built both levels from an empty folder in
-one go, and its top misses slew on one net (section 8). Run ``clean_f``'s
-top failed only ``record`` inside ``make signoff``, and its passing verdict
-with ``--release`` comes from a second sign-off run in the same build, after
-the figures were recorded from a byte-identical layout (section 9). Run
-``clean_g`` passed both levels with ``--release`` inside one ``make
-signoff`` (section 10), on those recorded figures, and runs ``clean_h`` and
-``clean_i`` did so again at commits a29ae5b and ef7536e (sections 11 and
-12).
+(``dbe_top_closure.rst``, section 5); the ECO stage repairs hold by Vt
+flavors only, and sizes a buffer only for slew, where its flavor is SL
+already. The release run continued in the build folder of run ``clean_a``
+from the top's ECO stage. Run ``clean_f``'s top failed only ``record``
+inside ``make signoff``, and its passing verdict with ``--release`` comes
+from a second sign-off run in the same build (section 9). Runs ``clean_g``
+to ``clean_i`` passed both levels with ``--release`` inside one ``make
+signoff`` from an empty build folder (sections 10 to 12). Run ``clean_k``
+(section 13) passed them inside one ``make signoff`` too, but in run
+``clean_j``'s build folder, whose stages up to the top's detailed route it
+kept; ``runs/signoff.csv`` still holds run ``clean_f``'s figures, within
+whose 2% run ``clean_k``'s lie.

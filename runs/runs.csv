@@ -106,3 +106,13 @@ tile_clean_i,dbe_tile,make signoff at ef7536e from an empty build in one go (SIG
 top_clean_i_final,dbe_top,final of make signoff at ef7536e (serial synthesis make; strict input guard; byte-identical to clean_h),-1.1,-1.5,-4.0,0,0,,,dbe_top_closure.rst
 top_clean_i_flat,dbe_top,make check-flat in make signoff at ef7536e (setup hold stall and skew met),5.7,,1.9,,,,,dbe_top_closure.rst
 top_clean_i_signoff,dbe_top,top sign-off with --release in make signoff at ef7536e (SIGNOFF PASS; 30 checks; mutants 29 of 30),17.7,,8.8,0,0,3017.8,25696,dbe_top_signoff.rst
+top_base_j_cts,dbe_top,11_cts of the flow of 7f338c7 built here (ring chain's scan-input path not timed by the flow),-20.3,-205.7,-7.9,,,,,dbe_top_closure.rst
+top_base_j_final,dbe_top,final of the flow of 7f338c7 built here (equal to clean_i's final figures),-1.1,-1.5,-4.0,0,0,,,dbe_top_closure.rst
+tile_clean_j,dbe_tile,make signoff at 031114b from an empty build (SIGNOFF PASS with --release; tile RTL comments renumbered; database byte-identical to base_j's),66.6,,12.8,0,0,2007.5,16014,dbe_top_closure.rst
+top_clean_j_cts,dbe_top,11_cts of make signoff at 031114b (ring chain's scan-input path timed and padded),-20.3,-205.7,-7.9,,,,,dbe_top_closure.rst
+top_clean_j_final,dbe_top,final of make signoff at 031114b,-1.5,-1.5,-8.4,0,0,,,dbe_top_closure.rst
+top_clean_j_flat,dbe_top,make check-flat in make signoff at 031114b (setup hold stall and skew met),6.7,,1.5,,,,,dbe_top_closure.rst
+top_clean_j_signoff,dbe_top,top sign-off with --release in make signoff at 031114b (SIGNOFF FAIL; electrical: place8094/A 321.8 ps at SS),15.1,,3.1,0,0,3008.3,25617,dbe_top_signoff.rst
+top_clean_k_final,dbe_top,final of make signoff at f0357b7 in clean_j's build (ECO sizes place8095 to BUFx6f and reroutes its nets),-2.4,-2.4,-7.9,0,0,,,dbe_top_closure.rst
+top_clean_k_flat,dbe_top,make check-flat in make signoff at f0357b7 (setup hold stall and skew met),8.2,,1.4,,,,,dbe_top_closure.rst
+top_clean_k_signoff,dbe_top,top sign-off with --release in make signoff at f0357b7 (SIGNOFF PASS; 30 checks; mutants 30 of 30),16.0,,1.4,0,0,3008.3,25617,dbe_top_signoff.rst

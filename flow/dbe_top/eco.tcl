@@ -480,8 +480,10 @@ puts $log "$total swaps"
 # net, which may come out longer. The buffer keeps its row and its right edge,
 # or else its left edge, where the wider outline stays clear of every other
 # cell and inside the row. Its two nets then lose their wires and are routed
-# again by detailed_route on the guides that global route left; every other
-# wire stays.
+# again by detailed_route on the guides that global route left. The router
+# may redo other wires as well: on run clean_j's top it changed 27 more nets,
+# one signal net and 26 clock nets of the non-default rule, whose tapers it
+# dropped.
 set size_margin 0.15
 set buffer_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
 

@@ -10,30 +10,35 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 
 ![Routed engine top](runs/dbe_top_final.png)
 
-**Status: both levels are signed off with `--release` in one `make signoff`
-from an empty build folder, and the project's own checks pass.** In a fresh
-clone with an empty build folder, `make signoff` at commit ef7536e (run
-`clean_i`, with `NUM_CORES=8`, `TILE_SIGNOFF_ARGS=--release` and
-`TOP_SIGNOFF_ARGS=--release`) built the tile and the top to GDS in one
-invocation, gave SIGNOFF PASS with `--release` for the tile, `dbe_tile` (28
-checks), and for the top, `dbe_top` (30 checks, `record` among them), and
-passed every own check: the floorplan and scan targets, the reset and scan
-simulations, and flat timing across the hierarchy (setup, hold, stall slack
-and skew). The flow, constraints, RTL and bench of the present commit equal
-ef7536e's; later commits change only records and documents. Run `clean_i`
-repeated runs `clean_h` (a29ae5b), `clean_g` (d0b50b9) and `clean_f`
-(a05e71c) byte for byte in both levels' databases and DEF, and its sign-off
-figures equal those that `runs/signoff.csv` records from `clean_f`'s
-layout. Inside run `clean_f`'s own `make signoff`, the top's sign-off had
-failed only `record`, on the figures of the run before it. Release 1.0 (run
-`clean_c`, `doc/release_1.0.rst`) was the previous layout that passed
-`--release` at both levels. The runs are described in
-`runs/dbe_top_closure.rst` (sections 15 to 19) and
-`runs/dbe_top_signoff.rst` (sections 9 to 12). The figures below come from
-runs `clean_f` to `clean_i`, whose layouts are the same, unless the table
-names another run. Run `tile_signoff_f` is of commit 4bf90dd, and its tile
-equals run `clean_i`'s (the tile is byte for byte the same in runs
-`clean_c`, `clean_d` and `clean_f` to `clean_i`).
+**Status: both levels are signed off with `--release` inside one `make
+signoff`, and the project's own checks pass; that invocation kept the
+stages up to the top's detailed route from the one before it.** Run
+`clean_j` is `make signoff` at commit 031114b in a fresh clone with an
+empty build folder, with `NUM_CORES=8`, `TILE_SIGNOFF_ARGS=--release` and
+`TOP_SIGNOFF_ARGS=--release`. Its flow times the ring chain's scan-input
+path as sign-off does, so the top differs from the earlier runs' from the
+tree stage on. The tile gave SIGNOFF PASS (28 checks) and every own check
+passed, but the top's sign-off failed `electrical` on one pin at 321.8 ps
+against 320. Run `clean_k` is `make signoff` at commit f0357b7, whose ECO
+stage gives that pin's driver a larger buffer and routes its two nets
+again, in the same clone and build folder with the same arguments: the
+top was built again from its ECO stage, and the invocation gave SIGNOFF
+PASS with `--release` for the tile, `dbe_tile` (28 checks), and for the
+top, `dbe_top` (30 checks, `record` among them), and passed every own
+check: the floorplan and scan targets, the reset and scan simulations, and
+flat timing across the hierarchy (setup, hold, stall slack and skew). A
+`make signoff` of f0357b7 from an empty build folder was not run. The flow,
+constraints, RTL and bench of the present commit equal f0357b7's, but for
+a comment in the ECO stage; later commits change only records, documents
+and that comment. The figures below come from run `clean_k` unless the
+table names another run; `runs/signoff.csv` holds the figures recorded
+from run `clean_f`'s layout, and run `clean_k`'s lie within the 2% that
+the `record` check allows. The tile is byte for byte the same as in runs
+`clean_c`, `clean_d` and `clean_f` to `clean_k` (and run `tile_signoff_f`
+of commit 4bf90dd). Release 1.0 (run `clean_c`, `doc/release_1.0.rst`) was
+an earlier layout that passed `--release` at both levels. The runs are
+described in `runs/dbe_top_closure.rst` (sections 15 to 20) and
+`runs/dbe_top_signoff.rst` (sections 9 to 13).
 
 ## Targets
 
@@ -42,40 +47,39 @@ The table gives each target of the specification against the measured result.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | 889 ps, WNS within 45 ps | tile WNS 0 ps, top WNS 0 ps | `tile_place`, `top_place` | met |
-| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top +17.7 ps | `tile_signoff_f`, `clean_f` | met |
-| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top +8.8 ps | `tile_signoff_f`, `clean_f` | met |
-| Data slew | at most 320 ps | tile met; top 290.5 ps at worst (FF), at a clock balancing buffer's input; no pin over | `clean_f` | met |
-| Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_f` | met |
+| Core clock at SS, every mode, extracted | no negative setup slack | tile +66.6 ps; top +16.0 ps | `tile_signoff_f`, `clean_k` | met |
+| Hold at SS, TT and FF, extracted | no negative slack | tile +12.8 ps; top +1.4 ps at FF | `tile_signoff_f`, `clean_k` | met |
+| Data slew | at most 320 ps | tile met; top 295.9 ps at worst (SS); no pin over (321.8 ps at one pin in run `clean_j`, mended by the ECO's buffer sizing) | `clean_k` | met |
+| Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_k` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +10.1 ps at SS into tile 15's window gate | `make check-flat` on `clean_f` | met |
-| Setup and hold, flat across the hierarchy | no negative slack | setup +5.7 ps at SS (`scan_out[16]`); hold +1.9 ps at FF | `make check-flat` on `clean_f` | met |
-| Clock skew across the hierarchy | at most 100 ps | 92.1 ps at SS, 73.9 ps at FF, flat | `make check-flat` on `clean_f` | met |
-| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | 36.0 ps, 27.7 ps | `clean_f` | met |
-| SLVT share | at most 28% of cells | tile 0.2%, top 4.6% (final layouts) | floorplan check on `clean_f` | met |
-| Scan chains | at most 400 flops | tile 330, top 321 (the top's chain report, equal to run `clean_d`'s); all 88 chains of the final netlists flushed | scan shift simulation on `clean_f` | met |
+| Stall and exposure-enable paths, flat across the hierarchy | one cycle | +33.1 ps at SS into tile 15's window gate | `make check-flat` on `clean_k` | met |
+| Setup and hold, flat across the hierarchy | no negative slack | setup +8.2 ps at SS (`scan_out[16]`); hold +1.4 ps at FF | `make check-flat` on `clean_k` | met |
+| Clock skew across the hierarchy | at most 100 ps | 93.8 ps at SS, 78.6 ps at FF, flat | `make check-flat` on `clean_k` | met |
+| Port skew, clock-pin slew at TT | 44.45 ps, 60 ps | 37.7 ps, 26.9 ps | `clean_k` | met |
+| SLVT share | at most 28% of cells | tile 0.2%, top 4.3% (final layouts) | floorplan check on `clean_k` | met |
+| Scan chains | at most 400 flops | tile 330, top 321 (the top's chain report, equal to run `clean_d`'s); all 88 chains of the final netlists flushed | scan shift simulation on `clean_k` | met |
 | Control outputs after reset | never unknown | all known | four-state reset simulation | met |
-| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check on `clean_f` | met |
+| Starting utilization | 54% top, 58% tile | top 54.0%, tile 57.8% | floorplan check on `clean_k` | met |
 | Tile size | about 21,000 cells (planned) | 15,338 cells at BINS 7 | `tile_synth_bins7` | planned size corrected |
-| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 25,696 placed with tree, repair and scan-input hold buffers | `clean_f` | planned size corrected |
-| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.201%, top 1.25% (VDD), 0.99% (VSS) | `clean_f` | met |
-| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_f` | met |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks, inside `make signoff` | `clean_i` (and `clean_h`, `clean_g`, `clean_f`) | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, inside `make signoff` (in run `clean_f`'s own `make signoff`: 29 pass, `record` failed on the previous run's cell area) | `clean_i` (and `clean_h`, `clean_g`) | met |
+| Top's own cells | about 14,000 (planned) | 8,864 synthesized, 25,617 placed with tree, repair and scan-input hold buffers | `clean_k` | planned size corrected |
+| Static IR drop | at most 0.4% tile, 1.6% top | tile 0.201%, top 1.34% (VDD), 0.99% (VSS) | `clean_k` | met |
+| Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_k` | met |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks, inside `make signoff` | `clean_k` (and `clean_j`, `clean_i`, `clean_h`, `clean_g`) | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, inside `make signoff`, in run `clean_j`'s build folder (in run `clean_j`: 29 pass, `electrical` failed on one pin's slew) | `clean_k` | met |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
-estimates. The top draws 134.2 mW at TT on the workload (run `clean_f`).
+estimates. The top draws 134.2 mW at TT on the workload (run `clean_k`).
 
-Mutants: in the top's sign-off of run `clean_h`, 50 mutants drawn by the
+Mutants: in the top's sign-off of run `clean_k`, 50 mutants drawn by the
 sign-off command are caught and 2 proved equivalent (3 set aside by the
 command's rule). One of the two holds bit 1 of a bias total at 0 where tile
 1's gray synthesis compares it with 32; the compare reads only bits 5 to 7,
-so no test can catch it. Its proof finished in runs `clean_g` and `clean_h`.
-The first top sign-off of run `clean_f` and run `clean_i` counted it as
-survived (29 of 30 caught; the check passes at 96.7% against at least 85%);
-in run `clean_i` its proof log is empty, as a proof cut off by the command's
-CPU limit of 20 s leaves it.
+so no test can catch it. Its proof finished in runs `clean_g`, `clean_h`
+and `clean_k`; in runs `clean_f` (first top sign-off) and `clean_i` it was
+cut off by the command's CPU limit of 20 s and counted as survived (29 of
+30 caught; the check passes at 96.7% against at least 85%).
 The bench's saturation case reaches every saturation boundary at both pixels
 of all 16 tiles (it watched tile 0's only before run `clean_h`). An inverted SRAM clock gives the same
 doses in zero-delay simulation, because every SRAM input is held from one
@@ -86,18 +90,21 @@ branches.
 ## Open points
 
 Each of these is met or not judged by sign-off, and stays listed (closure
-record, section 20):
+record, sections 20 and 21):
 
-- Flat margins are thin in run `clean_i`: hold +1.9 ps at FF, setup +5.7
-  ps and stall slack +10.1 ps at SS, skew 92.1 ps of 100 at SS.
-- The worst slew, 290.5 ps at FF, is at a clock balancing buffer's input in
-  the window, on a clock net that global route's slew repair leaves alone:
-  one BUFx16f drives 14 balancing buffers, nine of them about 149 um of
-  wire away, and the wire's RC makes the slew (closure record, section 20).
+- Run `clean_k` kept run `clean_j`'s stages up to the top's detailed
+  route; a `make signoff` of its commit from an empty build folder was not
+  run.
+- Flat margins are thin in run `clean_k`: hold +1.4 ps at FF (sign-off's
+  hold is +1.4 ps too), setup +8.2 ps at SS, skew 93.8 ps of 100 at SS.
+- In run `clean_k`'s hand-off Liberty the `clk` tree path's maximum at FF
+  is 303.3 ps, against 433.5 ps on the earlier layout, while the latest of
+  the top's registers arrives about as late as before; not traced.
 - Whether the gray-synthesis mutant above counts as equivalent or survived
   rests on its proof finishing within the sign-off command's CPU limit.
-- The ECO stage on the routed top swaps Vt flavors only; hold repair by new
-  buffers on the routed database is not applied.
+- The ECO stage on the routed top repairs hold by Vt flavors only, and
+  sizes a buffer only for slew where its flavor is SL already; hold repair
+  by new buffers on the routed database is not applied.
 
 ## Outline and RTL freeze
 
@@ -142,7 +149,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
 | `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` or `--record` to the sign-off runs, one of the two a run, since the command refuses them together; about 30 minutes for the tile, 56 for the top and 39 for the top's sign-off, 2 hours 19 minutes in all (run `clean_g`) |
-| `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup and slew misses and needs no routing; part of `make top-gds` |
+| `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup, slew and hold misses, and gives a slew miss whose driving buffer is SL already a larger buffer, routing only that buffer's nets again; part of `make top-gds` |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
 | `make handoff-check`, `make handoff-check-faults` | the hand-off views against the final databases in the build, and the check on its planted bad manifests |
