@@ -408,5 +408,6 @@ to ``clean_i`` passed both levels with ``--release`` inside one ``make
 signoff`` from an empty build folder (sections 10 to 12). Run ``clean_k``
 (section 13) passed them inside one ``make signoff`` too, but in run
 ``clean_j``'s build folder, whose stages up to the top's detailed route it
-kept; ``runs/signoff.csv`` still holds run ``clean_f``'s figures, within
-whose 2% run ``clean_k``'s lie.
+kept. Its ``record`` check passed on run ``clean_f``'s figures; a sign-off
+run with ``--record`` on its build then wrote run ``clean_k``'s figures to
+``runs/signoff.csv``.

@@ -17,16 +17,16 @@ dbe_tile,wire_length_um,71973.6
 dbe_top,bench_cycles,11898
 dbe_top,bench_pixels_per_cycle,32
 dbe_top,bench_workload_start_ns,4193
-dbe_top,cell_area_um2,3017.78
+dbe_top,cell_area_um2,3008.34
 dbe_top,core_area_um2,120205
 dbe_top,die_area_um2,123405
 dbe_top,excepted_endpoints,140
 dbe_top,exceptions,18
-dbe_top,hold_slack_ns,0.008832
+dbe_top,hold_slack_ns,0.001389
 dbe_top,max_delays_ns,0.889
 dbe_top,period_ns,0.889
-dbe_top,power_mw,134.152
-dbe_top,setup_slack_ns,0.017653
+dbe_top,power_mw,134.161
+dbe_top,setup_slack_ns,0.016024
 dbe_top,synth_cells,8864
 dbe_top,timed_endpoints,16132
-dbe_top,wire_length_um,464173
+dbe_top,wire_length_um,464283

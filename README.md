@@ -31,9 +31,10 @@ flat timing across the hierarchy (setup, hold, stall slack and skew). A
 constraints, RTL and bench of the present commit equal f0357b7's, but for
 a comment in the ECO stage; later commits change only records, documents
 and that comment. The figures below come from run `clean_k` unless the
-table names another run; `runs/signoff.csv` holds the figures recorded
-from run `clean_f`'s layout, and run `clean_k`'s lie within the 2% that
-the `record` check allows. The tile is byte for byte the same as in runs
+table names another run. The `--release` run's `record` check passed on
+the figures then in `runs/signoff.csv`, run `clean_f`'s; a sign-off run
+with `--record` on run `clean_k`'s build (SIGNOFF PASS, 29 checks, `record`
+not applicable while recording) then wrote run `clean_k`'s figures there. The tile is byte for byte the same as in runs
 `clean_c`, `clean_d` and `clean_f` to `clean_k` (and run `tile_signoff_f`
 of commit 4bf90dd). Release 1.0 (run `clean_c`, `doc/release_1.0.rst`) was
 an earlier layout that passed `--release` at both levels. The runs are
