@@ -4,8 +4,9 @@
 # The last setup and slew misses of the routed top are mended by swapping
 # cells between the kit's Vt flavors. A cell's R, L and SL masters share
 # their outline and pins, so the routed wires stay as they are. A slew miss
-# whose driving buffer is SL already gets a larger buffer in place, and only
-# that buffer's two nets are routed again (the last step below). Hold is not
+# whose driving buffer is SL already gets a larger buffer in place, and that
+# buffer's two nets lose their wires and are routed again (the last step
+# below), where the router may redo a few other wires too. Hold is not
 # repaired here: new buffers would need routing,
 # and an incremental detailed route of this top did not converge in its two
 # trials (section 5 of the closure record). Hold is kept with margin before

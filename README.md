@@ -29,8 +29,8 @@ check: the floorplan and scan targets, the reset and scan simulations, and
 flat timing across the hierarchy (setup, hold, stall slack and skew). A
 `make signoff` of f0357b7 from an empty build folder was not run. The flow,
 constraints, RTL and bench of the present commit equal f0357b7's, but for
-a comment in the ECO stage; later commits change only records, documents
-and that comment. The figures below come from run `clean_k` unless the
+two comments in the ECO stage; later commits change only records, documents
+and those comments. The figures below come from run `clean_k` unless the
 table names another run. The `--release` run's `record` check passed on
 the figures then in `runs/signoff.csv`, run `clean_f`'s; a sign-off run
 with `--record` on run `clean_k`'s build (SIGNOFF PASS, 29 checks, `record`
@@ -150,7 +150,7 @@ numpy and pytest, and the sign-off command `signoff`. Only SIGNOFF PASS from
 | `make check-flat` | flat timing across the hierarchy in OpenSTA at SS and FF: worst setup and hold, stall-source slack to every enable in the 16 tiles, clock skew over every `clk` register |
 | `make check-sim` | four-state reset simulation and scan shift through every chain of both levels |
 | `make signoff` | every level from the committed files to GDS, `signoff run` on both, and the own checks on the final layouts (floorplan targets, reset and scan simulations, flat timing); the tile's layout sessions run at 6 threads and the top's at 8 (`TILE_CORES`, `TOP_CORES`), since placement and routing repeat exactly only at a fixed count, and `NUM_CORES` sets the sign-off runs'; outside CI; `TILE_SIGNOFF_ARGS` and `TOP_SIGNOFF_ARGS` pass options such as `--release` or `--record` to the sign-off runs, one of the two a run, since the command refuses them together; about 30 minutes for the tile, 56 for the top and 39 for the top's sign-off, 2 hours 19 minutes in all (run `clean_g`) |
-| `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup, slew and hold misses, and gives a slew miss whose driving buffer is SL already a larger buffer, routing only that buffer's nets again; part of `make top-gds` |
+| `make top-eco` | the top's routed database through its ECO stage, which swaps cells between Vt flavors for the last setup, slew and hold misses, and gives a slew miss whose driving buffer is SL already a larger buffer, whose two nets it routes again (the router may redo a few other wires too: 27 nets on run `clean_j`'s top, 26 of them clock nets); part of `make top-gds` |
 | `make check-floorplan-faults`, `make check-sim-faults`, `make check-flat-faults` | each own check run on its planted bad inputs, each of which must fail it |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC of each mode of both levels, from their final databases, into `build/handoff/`, with a manifest of hashes and `make handoff-check` at the end |
 | `make handoff-check`, `make handoff-check-faults` | the hand-off views against the final databases in the build, and the check on its planted bad manifests |
