@@ -76,7 +76,8 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=framing +seed=10",
-      "+test=model +seed=11"
+      "+test=model +seed=11",
+      "+test=held_ready +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -238,6 +238,17 @@ swath before its framing error.
    * - ``expose_en`` low, or ``m_dose_tready`` low, with a beat on ``m_dose``
      - The beat, its data and its markers are held until it is taken.
      - ``stalls``, ``dose_held`` assertion
+   * - ``m_dose_tready`` held low
+     - The engine stops at the advance that fills the output register while
+       the skid is empty (specification, section 5.5). The pin register, its
+       skid and the input register then take three beats more, and
+       ``s_pix_tready`` stays low. From a swath start that is 1,037 beats
+       (the ten advances from the one that takes segment 0 of the ninth line
+       bring its first dose to the output register); in an input pause with
+       doses in flight, 4 beats. When ready rises, the next dose is loaded at
+       the edge after the transfer, so ``m_dose_tvalid`` is low for one
+       cycle between the first two transfers.
+     - ``held_ready`` (ready low from a swath start, and in an input pause)
    * - Write-back of segment s and read for segment s+1 at one advance
      - They always use different SRAMs (specification, section 5.7). An SRAM
        is accessed at most once a cycle, and its read data is held through a

@@ -165,6 +165,7 @@ module dbe_top_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LATE   = 2;
+  localparam int READY_HELD   = 3;
 
   int     bubble_pct;
   int     ready_mode;
@@ -175,6 +176,7 @@ module dbe_top_tb;
   int     gap_left;
   bit     hold_valid;
   bit     withdraw;
+  bit     ready_level;
 
   // Core reset, sequenced by the clock process
   int reset_request;
@@ -211,6 +213,10 @@ module dbe_top_tb;
   bit         truncation_seen [2][4][SEG_PX];
 
   // Model vectors
+  // Cycles of the dose transfers while record_out is set
+  bit         record_out;
+  longint     out_cycles [$];
+
   bit         model_check;
   int         model_out_index;
   int         model_out_count;
@@ -498,6 +504,8 @@ module dbe_top_tb;
 
     // Output transfers
     if (moved_out) begin
+      if (record_out)
+        out_cycles.push_back(cycle);
       if (rst_n || reset_low_edges < 4)
         check_output(m_dose_tdata, m_dose_tlast, m_dose_tuser);
       if (model_check) begin
@@ -577,6 +585,7 @@ module dbe_top_tb;
       READY_HIGH:   m_dose_tready <= !(ready_low_from >= 0 && cycle >= ready_low_from &&
                                        cycle <= ready_low_from + 1);
       READY_RANDOM: m_dose_tready <= $urandom_range(99) < ready_pct;
+      READY_HELD:   m_dose_tready <= ready_level;
       default: begin
         // Raised only once valid is seen, and dropped after every transfer
         if (!m_dose_tvalid || moved_out)
@@ -995,6 +1004,117 @@ module dbe_top_tb;
     queue_swath(lines, 25);
     wait_done(8000);
     note("ready raised only after valid, with bubbles, after a core reset and at swath starts");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Formatter that holds ready low
+  // --------------------------------------------------------------------------
+  // room_q is high after an edge only where m_dose_tready was high at that
+  // edge or the output register and its skid are empty after it, and every
+  // advance needs it (spec 5.5). While ready is held low the engine
+  // therefore stops at the advance that fills the output register while the
+  // skid is empty, and the pin register, its skid and the input register
+  // then take three beats more. When ready rises, the beat on m_dose is
+  // taken with the skid empty, so room_q rises only after that edge: the
+  // next beat is loaded by the advance one edge later, and m_dose_tvalid is
+  // low for exactly one cycle between the two transfers.
+
+  // The first dose of a swath is produced by the advance that takes segment
+  // 0 of its ninth line and loaded into the output register nine advances
+  // later (edges 2 to 11, spec 5.6), so that ten advances count from that
+  // take: with ready low from the start, s_pix takes this many beats.
+  localparam int HELD_FIRST = CENTER_DELAY + 10 + 3;
+  // After the pipeline has stalled on an empty input with doses in flight,
+  // one advance fills the output register.
+  localparam int HELD_PAUSE = 1 + 3;
+
+  // Until s_pix has transferred no beat for quiet cycles
+  task automatic wait_input_still(int quiet, int limit);
+    longint seen;
+    int     still;
+    int     waited;
+    seen   = beats_in;
+    still  = 0;
+    waited = 0;
+    while (still < quiet) begin
+      @(posedge clk);
+      waited++;
+      if (beats_in != seen) begin
+        seen  = beats_in;
+        still = 0;
+      end else begin
+        still++;
+      end
+      if (waited > limit) begin
+        fail($sformatf("s_pix still transferring %0d cycles after m_dose_tready was held low", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Beats that s_pix takes while ready is held low, from the present cycle
+  task automatic check_held_fill(string when, longint from, int expected);
+    wait_input_still(64, 4000);
+    if (beats_in - from != expected || s_pix_tready || !m_dose_tvalid)
+      fail($sformatf("ready held low %s: s_pix took %0d beats (s_pix_tready %b, m_dose_tvalid %b), expected %0d with s_pix_tready low and m_dose_tvalid high",
+                     when, beats_in - from, s_pix_tready, m_dose_tvalid, expected));
+    else
+      note($sformatf("ready held low %s: s_pix took %0d beats, then s_pix_tready stayed low", when, expected));
+  endtask
+
+  // Raises ready and checks the cycle between the first two transfers
+  task automatic release_ready(string when);
+    int waited;
+    out_cycles.delete();
+    record_out  = 1;
+    ready_level = 1;
+    waited      = 0;
+    while (out_cycles.size() < 2 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    record_out = 0;
+    if (out_cycles.size() < 2)
+      fail($sformatf("ready raised %s: %0d dose beats in 200 cycles", when, out_cycles.size()));
+    else if (out_cycles[1] - out_cycles[0] != 2)
+      fail($sformatf("ready raised %s: second dose transfer %0d cycles after the first, expected 2",
+                     when, out_cycles[1] - out_cycles[0]));
+    else
+      note($sformatf("ready raised %s: second dose transfer 2 cycles after the first", when));
+  endtask
+
+  task automatic run_held_ready();
+    localparam int PAUSE_AT = 9 * SEGMENTS + 40;
+    localparam int PAUSE    = 80;
+    line_t  lines [$];
+    longint from;
+
+    ready_mode  = READY_HELD;
+    ready_level = 0;
+    hold_valid  = 1;
+    random_swath(11, 12, lines);
+    from = beats_in;
+    queue_swath(lines, 0);
+    pix_q[PAUSE_AT].gap = PAUSE;
+
+    // Ready low from the start of the swath
+    check_held_fill("from the swath start", from, HELD_FIRST);
+    release_ready("after the swath start");
+
+    // Ready low in an input pause, with doses in flight
+    while (beats_in - from < PAUSE_AT)
+      @(posedge clk);
+    cycles(PAUSE / 4);
+    if (beats_in - from != PAUSE_AT || m_dose_tvalid)
+      fail($sformatf("bench: %0d beats in before the pause with m_dose_tvalid %b, expected %0d and 0",
+                     beats_in - from, m_dose_tvalid, PAUSE_AT));
+    ready_level = 0;
+    from        = beats_in;
+    check_held_fill("in an input pause", from, HELD_PAUSE);
+    release_ready("after the input pause");
+
+    wait_done(8000);
+    note("ready held low from a swath start and in an input pause");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1976,6 +2096,8 @@ module dbe_top_tb;
     gap_left          = -1;
     hold_valid        = 0;
     withdraw          = 0;
+    ready_level       = 1;
+    record_out        = 0;
     reset_request     = 0;
     reset_left        = 0;
     reset_low_edges   = 0;
@@ -2046,6 +2168,7 @@ module dbe_top_tb;
       "workload":   run_workload();
       "stalls":     run_stalls();
       "late_ready": run_late_ready();
+      "held_ready": run_held_ready();
       "latency":    run_latency();
       "flush":      run_flush();
       "bins":       run_bins();
