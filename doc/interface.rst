@@ -247,8 +247,11 @@ swath before its framing error.
        bring its first dose to the output register); in an input pause with
        doses in flight, 4 beats. When ready rises, the next dose is loaded at
        the edge after the transfer, so ``m_dose_tvalid`` is low for one
-       cycle between the first two transfers.
-     - ``held_ready`` (ready low from a swath start, and in an input pause)
+       cycle between the first two transfers. Where ready falls while doses
+       stream, one more advance fills the skid, and the first three
+       transfers after ready rises come at consecutive edges.
+     - ``held_ready`` (ready low from a swath start, in an input pause and
+       while doses stream)
    * - Write-back of segment s and read for segment s+1 at one advance
      - They always use different SRAMs (specification, section 5.7). An SRAM
        is accessed at most once a cycle, and its read data is held through a

@@ -1011,13 +1011,13 @@ module dbe_top_tb;
   // --------------------------------------------------------------------------
   // room_q is high after an edge only where m_dose_tready was high at that
   // edge or the output register and its skid are empty after it, and every
-  // advance needs it (spec 5.5). While ready is held low the engine
-  // therefore stops at the advance that fills the output register while the
-  // skid is empty, and the pin register, its skid and the input register
-  // then take three beats more. When ready rises, the beat on m_dose is
-  // taken with the skid empty, so room_q rises only after that edge: the
-  // next beat is loaded by the advance one edge later, and m_dose_tvalid is
-  // low for exactly one cycle between the two transfers.
+  // advance needs it (spec 5.5). Held low while the output stage is empty,
+  // ready stops the engine at the advance that fills the output register,
+  // and the pin register, its skid and the input register then take three
+  // beats more. When ready rises with the skid empty, the next dose is loaded
+  // by the advance after the first transfer, so m_dose_tvalid is low for one
+  // cycle. Held low while doses stream, ready lets one more advance fill the
+  // skid, which gives its dose at the edge after the first transfer.
 
   // The first dose of a swath is produced by the advance that takes segment
   // 0 of its ninth line and loaded into the output register nine advances
@@ -1028,15 +1028,16 @@ module dbe_top_tb;
   // one advance fills the output register.
   localparam int HELD_PAUSE = 1 + 3;
 
-  // Until s_pix has transferred no beat for quiet cycles
-  task automatic wait_input_still(int quiet, int limit);
+  // Until s_pix has transferred a beat after from, and then none for quiet
+  // cycles
+  task automatic wait_input_still(longint from, int quiet, int limit);
     longint seen;
     int     still;
     int     waited;
-    seen   = beats_in;
+    seen   = from;
     still  = 0;
     waited = 0;
-    while (still < quiet) begin
+    while (beats_in == from || still < quiet) begin
       @(posedge clk);
       waited++;
       if (beats_in != seen) begin
@@ -1046,41 +1047,44 @@ module dbe_top_tb;
         still++;
       end
       if (waited > limit) begin
-        fail($sformatf("s_pix still transferring %0d cycles after m_dose_tready was held low", limit));
+        fail($sformatf("s_pix took %0d beats in %0d cycles with m_dose_tready held low, and was not still",
+                       beats_in - from, limit));
         return;
       end
     end
   endtask
 
-  // Beats that s_pix takes while ready is held low, from the present cycle
+  // Beats that s_pix takes while ready is held low, counted from a cycle
+  // without transfers
   task automatic check_held_fill(string when, longint from, int expected);
-    wait_input_still(64, 4000);
+    wait_input_still(from, 64, 4000);
     if (beats_in - from != expected || s_pix_tready || !m_dose_tvalid)
       fail($sformatf("ready held low %s: s_pix took %0d beats (s_pix_tready %b, m_dose_tvalid %b), expected %0d with s_pix_tready low and m_dose_tvalid high",
                      when, beats_in - from, s_pix_tready, m_dose_tvalid, expected));
     else
-      note($sformatf("ready held low %s: s_pix took %0d beats, then s_pix_tready stayed low", when, expected));
+      note($sformatf("ready held low %s: s_pix took %0d beats, then s_pix_tready stayed low",
+                     when, beats_in - from));
   endtask
 
-  // Raises ready and checks the cycle between the first two transfers
-  task automatic release_ready(string when);
+  // Raises ready and checks the cycles between the first three transfers
+  task automatic release_ready(string when, int first_step);
     int waited;
     out_cycles.delete();
     record_out  = 1;
     ready_level = 1;
     waited      = 0;
-    while (out_cycles.size() < 2 && waited < 200) begin
+    while (out_cycles.size() < 3 && waited < 200) begin
       @(posedge clk);
       waited++;
     end
     record_out = 0;
-    if (out_cycles.size() < 2)
+    if (out_cycles.size() < 3)
       fail($sformatf("ready raised %s: %0d dose beats in 200 cycles", when, out_cycles.size()));
-    else if (out_cycles[1] - out_cycles[0] != 2)
-      fail($sformatf("ready raised %s: second dose transfer %0d cycles after the first, expected 2",
-                     when, out_cycles[1] - out_cycles[0]));
+    else if (out_cycles[1] - out_cycles[0] != first_step || out_cycles[2] - out_cycles[1] != 1)
+      fail($sformatf("ready raised %s: dose transfers %0d and %0d cycles after the one before, expected %0d and 1",
+                     when, out_cycles[1] - out_cycles[0], out_cycles[2] - out_cycles[1], first_step));
     else
-      note($sformatf("ready raised %s: second dose transfer 2 cycles after the first", when));
+      note($sformatf("ready raised %s: dose transfers %0d and 1 cycles after the one before", when, first_step));
   endtask
 
   task automatic run_held_ready();
@@ -1094,12 +1098,14 @@ module dbe_top_tb;
     hold_valid  = 1;
     random_swath(11, 12, lines);
     from = beats_in;
+    if (pix_q.size() != 0)
+      fail("bench: beats queued before the held-ready swath");
     queue_swath(lines, 0);
     pix_q[PAUSE_AT].gap = PAUSE;
 
-    // Ready low from the start of the swath
+    // Ready low from the swath start
     check_held_fill("from the swath start", from, HELD_FIRST);
-    release_ready("after the swath start");
+    release_ready("after the swath start", 2);
 
     // Ready low in an input pause, with doses in flight
     while (beats_in - from < PAUSE_AT)
@@ -1109,12 +1115,22 @@ module dbe_top_tb;
       fail($sformatf("bench: %0d beats in before the pause with m_dose_tvalid %b, expected %0d and 0",
                      beats_in - from, m_dose_tvalid, PAUSE_AT));
     ready_level = 0;
-    from        = beats_in;
-    check_held_fill("in an input pause", from, HELD_PAUSE);
-    release_ready("after the input pause");
+    check_held_fill("in an input pause", beats_in, HELD_PAUSE);
+    release_ready("after the input pause", 2);
+
+    // Ready low while doses stream
+    cycles(30);
+    if (!m_dose_tvalid || !s_pix_tvalid)
+      fail("bench: no dose or input beat streaming before ready falls");
+    ready_level = 0;
+    wait_input_still(beats_in, 64, 400);
+    if (s_pix_tready || !m_dose_tvalid)
+      fail($sformatf("ready held low while doses stream: s_pix_tready %b, m_dose_tvalid %b, expected 0 and 1",
+                     s_pix_tready, m_dose_tvalid));
+    release_ready("with a dose in the skid", 1);
 
     wait_done(8000);
-    note("ready held low from a swath start and in an input pause");
+    note("ready held low from a swath start, in an input pause and while doses stream");
   endtask
 
   // --------------------------------------------------------------------------

@@ -55,7 +55,7 @@ The table gives each target of the specification against the measured result.
 | Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_k` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Advance with `m_dose_tready` held low | stops once the output register holds a beat and the skid is empty (specification, section 5.5) | 1,037 beats taken from a swath start and 4 in an input pause, then `s_pix_tready` low; one cycle without valid after ready rises | bench `held_ready` (RTL, `make check`) | met |
+| Advance with `m_dose_tready` held low | stops once the output register holds a beat and the skid is empty (specification, section 5.5) | 1,037 beats taken from a swath start and 4 in an input pause, then `s_pix_tready` low; after ready rises, one cycle without valid there, and none where ready fell while doses streamed | bench `held_ready` (RTL, `make check`) | met |
 | Stall and exposure-enable paths, flat across the hierarchy | one cycle | +33.1 ps at SS into tile 15's window gate | `make check-flat` on `clean_k` | met |
 | Setup and hold, flat across the hierarchy | no negative slack | setup +8.2 ps at SS (`scan_out[16]`); hold +1.4 ps at FF | `make check-flat` on `clean_k` | met |
 | Clock skew across the hierarchy | at most 100 ps | 93.8 ps at SS, 78.6 ps at FF, flat | `make check-flat` on `clean_k` | met |
