@@ -394,7 +394,53 @@ again from its ECO stage, and both levels gave SIGNOFF PASS with
 Timing, power and IR rest on the tile's views and on the SRAM's
 typical-only Liberty, so the top's figures are estimates.
 
-14. Not done
+14. Runs clean_l and clean_m
+============================
+
+Run ``clean_l`` is ``make signoff`` at commit 418d407 in a fresh clone with
+an empty build folder, with ``NUM_CORES=8`` and ``--release`` at both
+levels. Its flow equals f0357b7's but for two comments in the ECO stage, so
+it repeats run ``clean_k`` from nothing. Every step passed, and both levels
+gave SIGNOFF PASS with ``--release``: the tile 28 checks, the top 30 with
+``record``, whose 18 figures (run ``clean_k``'s in ``runs/signoff.csv``)
+agree to the digits written there. The ECO stage sized ``place8095`` to
+BUFx6f again, with 268.9 ps at its loads. Run ``clean_m`` is ``make
+signoff`` at commit 72e1b48, whose bench adds the run ``held_ready``, in
+the same clone and build folder. Every stage was found up to date and kept,
+so only the sign-off runs and the own checks ran again.
+
+.. table:: Sign-off of runs ``clean_l`` and ``clean_m``
+
+   ==============================  ==============================  ==============================
+   Check                           ``clean_l`` (418d407)           ``clean_m`` (72e1b48)
+   ==============================  ==============================  ==============================
+   Tile sign-off, ``--release``    SIGNOFF PASS, 28 checks         SIGNOFF PASS, 28 checks
+   Top sign-off, ``--release``     SIGNOFF PASS, 30 checks,        SIGNOFF PASS, 30 checks,
+                                   3,714 s                         3,434 s
+   Top setup, sign-off             +16.0 ps at SS                  +16.0 ps at SS
+   Top hold, sign-off              +1.4 ps at FF                   +1.4 ps at FF
+   Worst slew                      295.9 ps at SS (``_2957_/A2``)  295.9 ps at SS
+   Static IR drop, VDD and VSS     1.344%, 0.990%                  1.344%, 0.990%
+   Mutants, top                    29 of 30, 20 of 20              29 of 30, 20 of 20
+   Bench runs, RTL and netlists    11                              12
+   Floorplan and scan targets      44 of 44                        44 of 44
+   Reset simulation, scan shift    pass                            pass
+   Flat timing                     pass                            pass
+   ==============================  ==============================  ==============================
+
+The flat check gave the figures of run ``clean_k`` in both runs: setup
++8.2 ps at SS, hold +1.4 ps at FF, stall slack +33.1 ps at SS and skew
+93.8 ps at SS and 78.6 ps at FF. In both runs the gray-synthesis mutant's
+proof was cut off by the command's CPU limit and counted as survived, so
+the top caught 29 of 30 against at least 85%. In run ``clean_m`` the new
+bench run passed on the RTL and in the gate-level runs of the top's
+synthesized and final netlists, and the ``record`` check passed on run
+``clean_k``'s figures again. The stages of
+run ``clean_l`` took 2,231 s for the tile and 6,231 s for the top, which
+shared the machine with other runs for its first hour, and the whole
+invocation 3 h 31 min.
+
+15. Not done
 ============
 
 The hold repair by buffers on the routed database diverged in detailed route
@@ -408,6 +454,6 @@ to ``clean_i`` passed both levels with ``--release`` inside one ``make
 signoff`` from an empty build folder (sections 10 to 12). Run ``clean_k``
 (section 13) passed them inside one ``make signoff`` too, but in run
 ``clean_j``'s build folder, whose stages up to the top's detailed route it
-kept. Its ``record`` check passed on run ``clean_f``'s figures; a sign-off
+kept; run ``clean_l`` repeated it from an empty build folder (section 14). Its ``record`` check passed on run ``clean_f``'s figures; a sign-off
 run with ``--record`` on its build then wrote run ``clean_k``'s figures to
 ``runs/signoff.csv``.

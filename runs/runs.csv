@@ -116,3 +116,9 @@ top_clean_j_signoff,dbe_top,top sign-off with --release in make signoff at 03111
 top_clean_k_final,dbe_top,final of make signoff at f0357b7 in clean_j's build (ECO sizes place8095 to BUFx6f and reroutes its nets),-2.4,-2.4,-7.9,0,0,,,dbe_top_closure.rst
 top_clean_k_flat,dbe_top,make check-flat in make signoff at f0357b7 (setup hold stall and skew met),8.2,,1.4,,,,,dbe_top_closure.rst
 top_clean_k_signoff,dbe_top,top sign-off with --release in make signoff at f0357b7 (SIGNOFF PASS; 30 checks; mutants 30 of 30),16.0,,1.4,0,0,3008.3,25617,dbe_top_signoff.rst
+tile_clean_l,dbe_tile,make signoff at 418d407 from an empty build (SIGNOFF PASS with --release; 28 checks; figures equal to clean_k's),66.6,,12.8,0,0,2007.5,16014,dbe_top_signoff.rst
+top_clean_l_final,dbe_top,final of make signoff at 418d407 from an empty build (ECO sizes place8095 to BUFx6f as in clean_k),-2.4,-2.4,-7.9,0,0,,,dbe_top_signoff.rst
+top_clean_l_flat,dbe_top,make check-flat in make signoff at 418d407 (setup hold stall and skew met),8.2,,1.4,,,,,dbe_top_signoff.rst
+top_clean_l_signoff,dbe_top,top sign-off with --release in make signoff at 418d407 from an empty build (SIGNOFF PASS; 30 checks; record 18 of 18; mutants 29 of 30),16.0,,1.4,0,0,3008.3,25617,dbe_top_signoff.rst
+tile_clean_m,dbe_tile,make signoff at 72e1b48 in clean_l's build (stages kept; bench with held_ready; SIGNOFF PASS with --release; 28 checks),66.6,,12.8,0,0,2007.5,16014,dbe_top_signoff.rst
+top_clean_m_signoff,dbe_top,top sign-off with --release in make signoff at 72e1b48 in clean_l's build (stages kept; SIGNOFF PASS; 30 checks; held_ready passes in gatesim; mutants 29 of 30),16.0,,1.4,0,0,3008.3,25617,dbe_top_signoff.rst

@@ -11,36 +11,30 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 ![Routed engine top](runs/dbe_top_final.png)
 
 **Status: both levels are signed off with `--release` inside one `make
-signoff`, and the project's own checks pass; that invocation kept the
-stages up to the top's detailed route from the one before it.** Run
-`clean_j` is `make signoff` at commit 031114b in a fresh clone with an
+signoff` from an empty build folder, and the project's own checks pass.**
+Run `clean_l` is `make signoff` at commit 418d407 in a fresh clone with an
 empty build folder, with `NUM_CORES=8`, `TILE_SIGNOFF_ARGS=--release` and
-`TOP_SIGNOFF_ARGS=--release`. Its flow times the ring chain's scan-input
-path as sign-off does, so the top differs from the earlier runs' from the
-tree stage on. The tile gave SIGNOFF PASS (28 checks) and every own check
-passed, but the top's sign-off failed `electrical` on one pin at 321.8 ps
-against 320. Run `clean_k` is `make signoff` at commit f0357b7, whose ECO
-stage gives that pin's driver a larger buffer and routes its two nets
-again, in the same clone and build folder with the same arguments: the
-top was built again from its ECO stage, and the invocation gave SIGNOFF
-PASS with `--release` for the tile, `dbe_tile` (28 checks), and for the
-top, `dbe_top` (30 checks, `record` among them), and passed every own
-check: the floorplan and scan targets, the reset and scan simulations, and
-flat timing across the hierarchy (setup, hold, stall slack and skew). A
-`make signoff` of f0357b7 from an empty build folder was not run. The flow,
-constraints and RTL of the present commit equal f0357b7's, but for two
-comments in the ECO stage; the bench has one run more than f0357b7's,
-`held_ready`, which run `clean_k`'s sign-off did not include. Later
-commits change only records, documents, those comments and the bench. The figures below come from run `clean_k` unless the
-table names another run. The `--release` run's `record` check passed on
-the figures then in `runs/signoff.csv`, run `clean_f`'s; a sign-off run
-with `--record` on run `clean_k`'s build (SIGNOFF PASS, 29 checks, `record`
-not applicable while recording) then wrote run `clean_k`'s figures there. The tile is byte for byte the same as in runs
-`clean_c`, `clean_d` and `clean_f` to `clean_k` (and run `tile_signoff_f`
-of commit 4bf90dd). Release 1.0 (run `clean_c`, `doc/release_1.0.rst`) was
-an earlier layout that passed `--release` at both levels. The runs are
+`TOP_SIGNOFF_ARGS=--release`. It gave SIGNOFF PASS for the tile,
+`dbe_tile` (28 checks), and for the top, `dbe_top` (30 checks, `record`
+among them), and passed every own check: the floorplan and scan targets,
+the reset and scan simulations, and flat timing across the hierarchy
+(setup, hold, stall slack and skew). Its figures equal those of run
+`clean_k` (commit f0357b7, whose flow differs only by two comments in the
+ECO stage), which `runs/signoff.csv` holds. Run `clean_m` is `make
+signoff` at commit 72e1b48, whose bench has one run more (`held_ready`),
+in the same clone and build folder: every stage was found up to date, and
+the sign-off runs and own checks ran again. It gave SIGNOFF PASS with `--release` at
+both levels (28 and 30 checks), `held_ready` passed on the RTL and in the
+top's gate-level runs of the synthesized and final netlists, and every own
+check passed. Later commits
+change only records and documents. The figures below come from run
+`clean_k` unless the table names another run; runs `clean_l` and
+`clean_m` gave the same. The tile's sign-off figures equal those of
+runs `clean_c`, `clean_d` and `clean_f` to `clean_k`, whose tile was byte
+for byte the same layout. Release 1.0 (run `clean_c`, `doc/release_1.0.rst`)
+was an earlier layout that passed `--release` at both levels. The runs are
 described in `runs/dbe_top_closure.rst` (sections 15 to 20) and
-`runs/dbe_top_signoff.rst` (sections 9 to 13).
+`runs/dbe_top_signoff.rst` (sections 9 to 14).
 
 ## Targets
 
@@ -68,8 +62,8 @@ The table gives each target of the specification against the measured result.
 | Top's own cells | about 14,000 (planned) | 8,864 synthesized, 25,617 placed with tree, repair and scan-input hold buffers | `clean_k` | planned size corrected |
 | Static IR drop | at most 0.4% tile, 1.6% top | tile 0.201%, top 1.34% (VDD), 0.99% (VSS) | `clean_k` | met |
 | Die area | the outline at RTL freeze | tile 3,584.7 um2 (at most 3,585.0), top 123,405 um2 (at most 123,500) | `goals` of both levels' sign-off in `clean_k` | met |
-| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks, inside `make signoff` | `clean_k` (and `clean_j`, `clean_i`, `clean_h`, `clean_g`) | met |
-| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, inside `make signoff`, in run `clean_j`'s build folder (in run `clean_j`: 29 pass, `electrical` failed on one pin's slew) | `clean_k` | met |
+| Tile sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks, inside `make signoff` | `clean_l`, `clean_m` (and `clean_k`, `clean_j`, `clean_i`, `clean_h`, `clean_g`) | met |
+| Top sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, inside `make signoff` from an empty build folder | `clean_l` (and `clean_m`, `clean_k`) | met |
 
 Timing, power and IR figures of the top rest on the SRAM's typical-only
 Liberty view (with a 10% derate) and on abstract tile views, so they are
@@ -80,9 +74,10 @@ sign-off command are caught and 2 proved equivalent (3 set aside by the
 command's rule). One of the two holds bit 1 of a bias total at 0 where tile
 1's gray synthesis compares it with 32; the compare reads only bits 5 to 7,
 so no test can catch it. Its proof finished in runs `clean_g`, `clean_h`
-and `clean_k`; in runs `clean_f` (first top sign-off) and `clean_i` it was
-cut off by the command's CPU limit of 20 s and counted as survived (29 of
-30 caught; the check passes at 96.7% against at least 85%).
+and `clean_k`; in runs `clean_f` (first top sign-off), `clean_i`,
+`clean_l` and `clean_m` it was cut off by the command's CPU limit of 20 s
+and counted as survived (29 of 30 caught; the check passes at 96.7%
+against at least 85%).
 The bench's saturation case reaches every saturation boundary at both pixels
 of all 16 tiles (it watched tile 0's only before run `clean_h`). An inverted SRAM clock gives the same
 doses in zero-delay simulation, because every SRAM input is held from one
@@ -95,9 +90,6 @@ branches.
 Each of these is met or not judged by sign-off, and stays listed (closure
 record, sections 20 and 21):
 
-- Run `clean_k` kept run `clean_j`'s stages up to the top's detailed
-  route; a `make signoff` of its commit from an empty build folder was not
-  run.
 - Flat margins are thin in run `clean_k`: hold +1.4 ps at FF (sign-off's
   hold is +1.4 ps too), setup +8.2 ps at SS, skew 93.8 ps of 100 at SS.
 - In run `clean_k`'s hand-off Liberty the `clk` tree path's maximum at FF
