@@ -212,11 +212,11 @@ module dbe_top_tb;
   bit [7:0]   saturation_seen [2][4][SEG_PX];
   bit         truncation_seen [2][4][SEG_PX];
 
-  // Model vectors
-  // Cycles of the dose transfers while record_out is set
+  // Dose transfer cycles, while record_out is set
   bit         record_out;
   longint     out_cycles [$];
 
+  // Model vectors
   bit         model_check;
   int         model_out_index;
   int         model_out_count;
@@ -1011,7 +1011,7 @@ module dbe_top_tb;
   // --------------------------------------------------------------------------
   // room_q is high after an edge only where m_dose_tready was high at that
   // edge or the output register and its skid are empty after it, and every
-  // advance needs it (spec 5.5). Held low while the output stage is empty,
+  // advance needs it. Held low while the output stage is empty,
   // ready stops the engine at the advance that fills the output register,
   // and the pin register, its skid and the input register then take three
   // beats more. When ready rises with the skid empty, the next dose is loaded
@@ -1021,7 +1021,7 @@ module dbe_top_tb;
 
   // The first dose of a swath is produced by the advance that takes segment
   // 0 of its ninth line and loaded into the output register nine advances
-  // later (edges 2 to 11, spec 5.6), so that ten advances count from that
+  // later (edges 2 to 11), so that ten advances count from that
   // take: with ready low from the start, s_pix takes this many beats.
   localparam int HELD_FIRST = CENTER_DELAY + 10 + 3;
   // After the pipeline has stalled on an empty input with doses in flight,
