@@ -27,7 +27,7 @@ the sign-off runs and own checks ran again. It gave SIGNOFF PASS with `--release
 both levels (28 and 30 checks), `held_ready` passed on the RTL and in the
 top's gate-level runs of the synthesized and final netlists, and every own
 check passed. Later commits
-change only records, documents and three comment lines of the bench. The figures below come from run
+change only records, documents and comments of the bench. The figures below come from run
 `clean_k` unless the table names another run; runs `clean_l` and
 `clean_m` gave the same. The tile's sign-off figures equal those of
 runs `clean_c`, `clean_d` and `clean_f` to `clean_k`, whose tile was byte
