@@ -435,10 +435,9 @@ proof was cut off by the command's CPU limit and counted as survived, so
 the top caught 29 of 30 against at least 85%. In run ``clean_m`` the new
 bench run passed on the RTL and in the gate-level runs of the top's
 synthesized and final netlists, and the ``record`` check passed on run
-``clean_k``'s figures again. The stages of
-run ``clean_l`` took 2,231 s for the tile and 6,231 s for the top, which
-shared the machine with other runs for its first hour, and the whole
-invocation 3 h 31 min.
+``clean_k``'s figures again. The stages of run ``clean_l`` took 2,231 s
+for the tile and 6,231 s for the top, which shared the machine with other
+runs for its first hour, and the whole invocation 3 h 31 min.
 
 15. Not done
 ============
@@ -454,6 +453,7 @@ to ``clean_i`` passed both levels with ``--release`` inside one ``make
 signoff`` from an empty build folder (sections 10 to 12). Run ``clean_k``
 (section 13) passed them inside one ``make signoff`` too, but in run
 ``clean_j``'s build folder, whose stages up to the top's detailed route it
-kept; run ``clean_l`` repeated it from an empty build folder (section 14). Its ``record`` check passed on run ``clean_f``'s figures; a sign-off
-run with ``--record`` on its build then wrote run ``clean_k``'s figures to
-``runs/signoff.csv``.
+kept, and run ``clean_l`` repeated it from an empty build folder (section
+14). Run ``clean_k``'s ``record`` check passed on run ``clean_f``'s
+figures; a sign-off run with ``--record`` on its build then wrote run
+``clean_k``'s figures to ``runs/signoff.csv``.

@@ -14,31 +14,37 @@ closely spaced features. It is an ASAP7 hard macro, `dbe_top`, at 1.125 GHz
 signoff` from an empty build folder, and the project's own checks pass.**
 Run `clean_l` is `make signoff` at commit 418d407 in a fresh clone with an
 empty build folder, with `NUM_CORES=8`, `TILE_SIGNOFF_ARGS=--release` and
-`TOP_SIGNOFF_ARGS=--release`. It gave SIGNOFF PASS for the tile,
-`dbe_tile` (28 checks), and for the top, `dbe_top` (30 checks, `record`
-among them), and passed every own check: the floorplan and scan targets,
-the reset and scan simulations, and flat timing across the hierarchy
-(setup, hold, stall slack and skew). Its figures equal those of run
-`clean_k` (commit f0357b7, whose flow differs only by two comments in the
-ECO stage), which `runs/signoff.csv` holds. Run `clean_m` is `make
-signoff` at commit 72e1b48, whose bench has one run more (`held_ready`),
-in the same clone and build folder: every stage was found up to date, and
-the sign-off runs and own checks ran again. It gave SIGNOFF PASS with `--release` at
-both levels (28 and 30 checks), `held_ready` passed on the RTL and in the
-top's gate-level runs of the synthesized and final netlists, and every own
-check passed. Later commits
-change only records, documents and comments of the bench. The figures below come from run
-`clean_k` unless the table names another run; runs `clean_l` and
-`clean_m` gave the same. The tile's sign-off figures equal those of
-runs `clean_c`, `clean_d` and `clean_f` to `clean_k`, whose tile was byte
-for byte the same layout. Release 1.0 (run `clean_c`, `doc/release_1.0.rst`)
-was an earlier layout that passed `--release` at both levels. The runs are
-described in `runs/dbe_top_closure.rst` (sections 15 to 20) and
+`TOP_SIGNOFF_ARGS=--release`. It gave SIGNOFF PASS for the tile, `dbe_tile`
+(28 checks), and for the top, `dbe_top` (30 checks, `record` among them),
+and passed every own check: the floorplan and scan targets, the reset and
+scan simulations, and flat timing across the hierarchy (setup, hold, stall
+slack and skew). Its figures equal those of run `clean_k` (commit f0357b7,
+whose flow differs only by two comments in the ECO stage), which
+`runs/signoff.csv` holds. Run `clean_m` is `make signoff` at commit
+72e1b48, whose bench has one run more (`held_ready`), in the same clone and
+build folder: every stage was found up to date, and the sign-off runs and
+own checks ran again. It gave SIGNOFF PASS with `--release` at both levels
+(28 and 30 checks), `held_ready` passed on the RTL and in the top's
+gate-level runs of the synthesized and final netlists, and every own check
+passed. Later commits change only records, documents and comments of the
+bench. The figures below come from run `clean_k` unless the table names
+another run; runs `clean_l` and `clean_m` gave the same. The tile's
+sign-off figures equal those of runs `clean_c`, `clean_d` and `clean_f` to
+`clean_k`, whose tile was byte for byte the same layout. Release 1.0 (run
+`clean_c`, `doc/release_1.0.rst`) was an earlier layout that passed
+`--release` at both levels. The runs are described in
+`runs/dbe_top_closure.rst` (sections 15 to 20) and
 `runs/dbe_top_signoff.rst` (sections 9 to 14).
 
 ## Targets
 
 The table gives each target of the specification against the measured result.
+The runs were made at these commits: `clean_k` at f0357b7, `clean_l` at
+418d407, `clean_m` at 72e1b48, `clean_j` at 031114b and `tile_signoff_f`
+at 4bf90dd. Runs `tile_place`, `tile_synth_bins7` and `top_place` are
+early runs, recorded at 08df887 (the first two) and 0842185. Every bench
+run named below passed in the sign-off of `clean_m` and in `make check`
+at the present commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -49,7 +55,7 @@ The table gives each target of the specification against the measured result.
 | Throughput, ready held high | 32 pixels per cycle | 32.000 | bench `workload`, in the sign-off of `clean_k` | met |
 | Latency, transfer to transfer | 8 lines + 17 cycles | 8 lines + 12 cycles (1,036 cycles) | bench `latency` | met |
 | Output under random ready and `expose_en` | identical to the unstalled run | identical | bench `stalls` | met |
-| Advance with `m_dose_tready` held low | stops once the output register holds a beat and the skid is empty (specification, section 5.5) | 1,037 beats taken from a swath start and 4 in an input pause, then `s_pix_tready` low; after ready rises, one cycle without valid there, and none where ready fell while doses streamed | bench `held_ready` (RTL, `make check`) | met |
+| Advance with `m_dose_tready` held low | stops once the output register holds a beat and the skid is empty (specification, section 5.5) | 1,037 beats taken from a swath start and 4 in an input pause, then `s_pix_tready` low; after ready rises, one cycle without valid there, and none where ready fell while doses streamed | bench `held_ready`, in the sign-off of `clean_m` | met |
 | Stall and exposure-enable paths, flat across the hierarchy | one cycle | +33.1 ps at SS into tile 15's window gate | `make check-flat` on `clean_k` | met |
 | Setup and hold, flat across the hierarchy | no negative slack | setup +8.2 ps at SS (`scan_out[16]`); hold +1.4 ps at FF | `make check-flat` on `clean_k` | met |
 | Clock skew across the hierarchy | at most 100 ps | 93.8 ps at SS, 78.6 ps at FF, flat | `make check-flat` on `clean_k` | met |
